@@ -45,12 +45,7 @@ report_worst_slack -min >> $reports/5_1_before_repair.txt
 report_tns >> $reports/5_1_before_repair.txt
 
 global_route -start_incremental
-# repair_design leaves a net under case analysis alone, so the scan enable,
-# held at 0 in the functional mode, is freed while its buffer tree gets its
-# slew repair (sign-off saw 0.344 ns at its SE pins against 0.32 at FF).
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
 unset_case_analysis [get_ports scan_en]

@@ -48,6 +48,12 @@ foreach name $tiles {
     place_macro -macro_name $name -orientation MX -location [list [lindex $tile_x $column] $edge_margin]
   }
 }
+if {[block_tile_m5] != 8} {
+  error "expected M5 obstructions over eight tiles"
+}
+if {[block_edge_slivers] != 10} {
+  error "expected edge sliver obstructions along eight tiles and two east ends"
+}
 
 # ring SRAMs
 # Each ring's two macros face each other across a pin channel.

@@ -70,10 +70,13 @@ $(TOP_BUILD)/$(1).odb: $(3) $(BUILD)/stamps/top-$(1).sum
 	  || { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }
 endef
 
-$(eval $(call top_stage,2_1_floorplan,floorplan.tcl,$(TOP_BUILD)/1_synth.v $(OUTLINE)/top.tcl $(TILE_VIEWS)/nlc_tile.lef,\
-  flow/scripts/scan_swap.tcl $(OUTLINE)/top.tcl))
-# the outline is written before its checksum is taken
+$(eval $(call top_stage,2_1_floorplan,floorplan.tcl,$(TOP_BUILD)/1_synth.v $(OUTLINE)/top.tcl,\
+  flow/scripts/scan_swap.tcl $(OUTLINE)/top.tcl $(TILE_VIEWS)/nlc_tile.lef))
+# The outline and the tile's abstract are written before their checksums are
+# taken. The abstract is rewritten with every set of tile views, mostly
+# unchanged, so its content decides.
 $(BUILD)/stamps/top-2_1_floorplan.sum $(BUILD)/stamps/top-2_3_pins.sum: $(OUTLINE)/top.tcl
+$(BUILD)/stamps/top-2_1_floorplan.sum: $(TILE_VIEWS)/nlc_tile.lef
 $(eval $(call top_stage,2_2_pdn,pdn.tcl,$(TOP_BUILD)/2_1_floorplan.odb,))
 $(eval $(call top_stage,2_3_pins,pins.tcl,$(TOP_BUILD)/2_2_pdn.odb,$(OUTLINE)/top.tcl))
 $(eval $(call top_stage,3_1_place_gp,place.tcl,$(TOP_BUILD)/2_3_pins.odb,))

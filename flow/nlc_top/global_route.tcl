@@ -9,7 +9,7 @@ file mkdir $reports
 # global route
 # The tiles block M1 to M5, so over them only M6 runs east-west and M7
 # north-south. M6 and M7 keep their whole capacity, since most of the spine's
-# buses have to leave it for M6 over the tiles.
+# buses have to leave it for M6 over the tiles (see tile_routing_lef).
 set_global_routing_layer_adjustment M2-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.0
 pin_access
@@ -41,11 +41,31 @@ report_worst_slack -max > $reports/5_1_before_repair.txt
 report_worst_slack -min >> $reports/5_1_before_repair.txt
 report_tns >> $reports/5_1_before_repair.txt
 
+# The long spine nets are rerouted with detours once the repair buffers are
+# legalized, so their slew comes out higher than repair_design estimated.
+# It therefore repairs with a margin of 20% on the slew limit.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
+join_region_drivers
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# second round
+# Repair buffers that fall over a tile are legalized into the spine or the
+# head, and the rerouted nets then break the slew limit again, so the design
+# rules are repaired once more on the new routes, and hold after them. A
+# second setup repair here stopped the router with GRT-0228 (an edge usage of
+# 65535).
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5
 unset_case_analysis [get_ports scan_en]
@@ -56,7 +76,7 @@ join_region_drivers
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 global_route -end_incremental \
-  -congestion_report_file $reports/5_1_congestion_repair.rpt
+  -congestion_report_file $reports/5_1_congestion_repair2.rpt
 global_connect
 
 # reports

@@ -21,12 +21,117 @@ read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $tile_views/nlc_tile_SS.lib
 
 proc read_kit_lefs {} {
-  global platform tile_views
+  global platform tile_views build
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
   read_lef $platform/lef/fakeram7_64x256.lef
-  read_lef $tile_views/nlc_tile.lef
+  read_lef [tile_routing_lef $tile_views/nlc_tile.lef $build/nlc_tile_routing.lef]
+}
+
+# The global router halves the capacity of M6 wherever a macro's own
+# obstruction covers M5, since the default M6-M7 via is wider than 0.8 of the
+# M6 pitch along the track. Over the tiles M6 is the only east-west layer,
+# and the buses from the head to the east tiles need its whole capacity. The
+# top therefore reads a copy of the tile's abstract whose M5 obstruction
+# keeps only the band along the pin edge, and the floorplan blocks the rest
+# of M5 over each tile by a routing obstruction of its own (block_tile_m5).
+# M5 stays closed over the whole tile either way; the delivered abstract is
+# not changed. The band's height in um from the pin edge:
+set tile_m5_band 1.0
+
+proc tile_routing_lef {source target} {
+  global tile_m5_band tile_m5_obstruction
+  set file [open $source]
+  set text [read $file]
+  close $file
+  set obs_start [string first "\n  OBS\n" $text]
+  if {$obs_start < 0} {
+    error "$source: the tile abstract has no OBS section"
+  }
+  set obs [string range $text $obs_start end]
+  set pattern {LAYER M5 ;\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+;}
+  set matches [regexp -all -inline -indices $pattern $obs]
+  if {[llength $matches] != 5} {
+    error "$source: expected one M5 obstruction rectangle, found [expr {[llength $matches] / 5}]"
+  }
+  lassign [regexp -inline $pattern $obs] all x0 y0 x1 y1
+  if {$y0 != 0} {
+    error "$source: the M5 obstruction does not start at the pin edge (y $y0)"
+  }
+  set tile_m5_obstruction [list $x0 $y0 $x1 $y1]
+  lassign [lindex $matches 0] first last
+  set band "LAYER M5 ;\n     RECT  $x0 $y0 $x1 [format %.3f [expr {$y0 + $tile_m5_band}]] ;"
+  set obs [string replace $obs $first $last $band]
+  set file [open $target w]
+  puts -nonewline $file "[string range $text 0 [expr {$obs_start - 1}]]$obs"
+  close $file
+  return $target
+}
+
+# Block M5 over each tile above the pin band, where the routing copy of the
+# abstract leaves it open. The rectangle is the abstract's own, in the tile's
+# placement orientation (R0 or MX).
+proc block_tile_m5 {} {
+  global tile_m5_band tile_m5_obstruction
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M5]
+  lassign $tile_m5_obstruction x0 y0 x1 y1
+  set y0 [expr {$y0 + $tile_m5_band}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "nlc_tile"} continue
+    set box [$inst getBBox]
+    set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+    switch [$inst getOrient] {
+      R0 { set low $y0; set high $y1 }
+      MX { set low [expr {$height - $y1}]; set high [expr {$height - $y0}] }
+      default { error "[$inst getName]: orientation [$inst getOrient] is not handled" }
+    }
+    odb::dbObstruction_create $block $layer \
+      [expr {[$box xMin] + round($x0 * $dbu)}] [expr {[$box yMin] + round($low * $dbu)}] \
+      [expr {[$box xMin] + round($x1 * $dbu)}] [expr {[$box yMin] + round($high * $dbu)}]
+    incr count
+  }
+  puts "M5 obstructions over $count tiles"
+  return $count
+}
+
+# The slivers between the outer tiles and the die edge (the core margin and
+# the tile's own unobstructed edge strip) are free on M2 to M5 for the whole
+# length of a tile row. The global router used them for long scan nets, on
+# M2 along the south edge, which gave one unbuffered net 527 ps of wire.
+# They carry nothing of their own, so they are closed below M6.
+proc block_edge_slivers {} {
+  global tile_m5_obstruction
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  lassign $tile_m5_obstruction x0 y0 x1 y1
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "nlc_tile"} continue
+    set box [$inst getBBox]
+    set free_y [expr {[$box getDY] - round($y1 * $dbu)}]
+    set free_x [expr {[$box getDX] - round($x1 * $dbu)}]
+    if {[$inst getOrient] eq "MX"} {
+      lappend boxes [list [$box xMin] [$die yMin] [$box xMax] [expr {[$box yMin] + $free_y}]]
+    } else {
+      lappend boxes [list [$box xMin] [expr {[$box yMax] - $free_y}] [$box xMax] [$die yMax]]
+    }
+    if {[$box xMax] + $free_x + round(1.2 * $dbu) >= [$die xMax]} {
+      lappend boxes [list [expr {[$box xMax] - $free_x}] [$box yMin] [$die xMax] [$box yMax]]
+    }
+  }
+  foreach layer {M2 M3 M4 M5} {
+    foreach rect $boxes {
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rect
+    }
+  }
+  puts "Edge sliver obstructions: [llength $boxes] on M2 to M5"
+  return [llength $boxes]
 }
 
 # A warning while the SDC is read (an object that matches nothing) stops the stage.
