@@ -100,7 +100,17 @@ is a sign-off run.
      - 17
      - 
      - 60.4% utilization
+   * - top-groute-m6
+     - top, 4-term tile
+     - global route
+     - -15.6
+     - -28.0
+     - +5.5
+     - 0
+     - 
+     - 61.7% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top, tiles and SRAMs in
 grey, flip-flops red, other cells blue, pass-through regions green) and
-``nlc_tile_cts.png`` (the tile after its clock tree).
+``nlc_tile_cts.png`` (the tile after its clock tree), ``nlc_top_groute.png``
+(the top after global route).
