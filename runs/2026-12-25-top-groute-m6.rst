@@ -71,7 +71,9 @@ usage of 65535), so that round has none.
      - +5.5
      - 0
 
-The remaining setup misses are four ``scan_in`` ports to the east tiles in
+Placement in these builds gave -97.0 ps (TNS -423.4 ps) on scan outputs of
+the east tiles, estimated with the platform's average wire resistance. The
+remaining setup misses at global route are four ``scan_in`` ports to the east tiles in
 the functional mode (-15.6, -9.8, -1.5 and -1.0 ps), with global-route
 parasitics. The last run has 25,521 cells at 61.7% of the placeable area.
 ``nlc_top_groute.png`` shows it (tiles and SRAMs grey, flip-flops red, other

@@ -40,8 +40,8 @@ off, and the top's whole run has not been made.
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um | outline, not frozen yet |
 | Tile utilization | 60% | 60.2% placed, 66.5% routed | floorplan check, `make check-utilization-tile` |
 | Top utilization of placeable area | 52% | 51.6% at floorplan, 56.1% placed | floorplan check |
-| Setup at SS, 941 ps | met in both modes | tile +16.0 ps func, +6,819 ps shift; top -78.3 ps placed (six scan outputs only) | tile: whole `signoff run` on the routed tile; top: flow report (`runs/2026-12-24-top-place-scan-ports.rst`) |
-| Hold at FF | met in both modes | tile +12.9 ps func and shift; top +18.8 ps placed, ideal clocks | tile: whole `signoff run`; top: flow report |
+| Setup at SS, 941 ps | met in both modes | tile +16.0 ps func, +6,819 ps shift; top -15.6 ps at global route (four scan_in ports only) | tile: whole `signoff run` on the routed tile; top: flow report of a scratch build (`runs/2026-12-25-top-groute-m6.rst`) |
+| Hold at FF | met in both modes | tile +12.9 ps func and shift; top +5.5 ps at global route | tile: whole `signoff run`; top: flow report of a scratch build |
 | Data path register loads, tile | at most 16 | 16 | `make check-loads` on the routed tile |
 | SLVT share | at most 28% a level | 0% | Vt check |
 | Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.26% (15.5 mW), top not run | tile: whole `signoff run` |
@@ -78,23 +78,24 @@ own checks, each with a run on a bad input that must fail:
 
 Open:
 
-- The top misses placed timing by 31 ps (-78.3 ps against about -47 ps) on
-  six scan outputs of the east tiles, whose last leg runs from the head down
-  to the scan pins through the head's two narrow strips of rows
-  (`runs/2026-12-24-top-place-scan-ports.rst`).
-- The top's clock tree stage runs (-80.1 ps setup at SS, all on scan ports,
-  +9.3 ps hold at FF), but its global route ends with 17 overflow over the
-  tiles after 2 h 49 min, so the stage stops there. Detailed routing and
-  the finishing stage of the top have not run yet
-  (`runs/2026-12-24-top-cts-groute.rst`), and `make signoff` stops at the
-  top's global route. Flat timing and the scan
-  shift simulation have not run on final netlists, and `signoff/pending`
-  lists what fails for that reason.
+- The top misses placed timing by 50 ps (-97.0 ps against about -47 ps) on
+  scan outputs of the east tiles, with the platform's average wire
+  resistance (scratch build of `runs/2026-12-25-top-groute-m6.rst`). At
+  global route, on routed parasitics, only four scan_in ports in the
+  functional mode still fail (-15.6 ps at worst).
+- The top's global route now closes (0 overflow, 4 min of routing) since
+  the router sees the whole of M6 over the tiles
+  (`runs/2026-12-25-top-groute-m6.rst`), but its detailed route converges
+  slowly, at about 25 minutes a router pass, and has not finished. The top
+  has no final database, GDS or whole sign-off run, and `make signoff` has
+  not reached it. Flat timing and the scan shift simulation have not run on
+  final netlists, and `signoff/pending` lists what fails for that reason.
 - The routed tile fails sign-off's slew limit on the scan enable tree (21
-  SE pins at FF, worst 0.344 ns against 0.32 ns), because the global-route
-  stage repaired it with scan_en under case analysis. The stage now frees
-  scan_en for that repair, but the tile has not been routed again since, and
-  the worst net (one BUFx24 with 76 loads) may need splitting by hand.
+  SE pins at FF, worst 0.344 ns against 0.32 ns). The new ECO stage
+  (`make tile-eco`) splits those nets into clusters of at most 16 loads; its
+  detailed route has not yet reached 0 violations (2 to 4 left on M4 beside
+  a VSS shape near the south edge), so the tile has no final database from
+  it yet.
 - The tile's detailed routing with hold margins of 20 and 15 ps took 2 h 47
   min and about 40 router passes (9 before). The pin band along the south
   edge is the crowded part.
@@ -128,8 +129,8 @@ Other targets:
 | `make vectors` | the bench vectors in `tests/cases/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make tile-place` | the tile through detailed placement (`build/nlc_tile/3_place.odb`) |
-| `make tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, fill and GDS |
-| `make top-cts`, `top-groute`, `top-route`, `top-final` | the top's clock trees, routing, fill and GDS (global route does not close yet) |
+| `make tile-cts`, `tile-route`, `tile-eco`, `tile-final` | the tile's clock tree, routing, scan enable ECO, fill and GDS |
+| `make top-cts`, `top-groute`, `top-route`, `top-final` | the top's clock trees, routing, fill and GDS (detailed route not finished yet) |
 | `make top-place` | the top through detailed placement (`build/nlc_top/3_place.odb`) |
 | `make signoff` | both levels to GDS, `signoff run` at both levels and the own checks (`scripts/signoff.sh`) |
 | `make bumps` | the top's IR feed points (`signoff/nlc_top.bumps.toml`, generated, committed) |
