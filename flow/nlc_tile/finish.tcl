@@ -18,7 +18,7 @@ define_scene slow -mode default -liberty $slow_libs
 define_scene fast -mode default -liberty $fast_libs
 
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage 5_2_route.odb
 set reports $build/reports
 
 # fill

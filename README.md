@@ -91,11 +91,12 @@ Open:
   not reached it. Flat timing and the scan shift simulation have not run on
   final netlists, and `signoff/pending` lists what fails for that reason.
 - The routed tile fails sign-off's slew limit on the scan enable tree (21
-  SE pins at FF, worst 0.344 ns against 0.32 ns). The new ECO stage
-  (`make tile-eco`) splits those nets into clusters of at most 16 loads; its
-  detailed route has not yet reached 0 violations (2 to 4 left on M4 beside
-  a VSS shape near the south edge), so the tile has no final database from
-  it yet.
+  SE pins at FF, worst 0.344 ns against 0.32 ns). The ECO stage
+  `make tile-eco` splits those nets into clusters of at most 16 loads (34
+  nets into 157 clusters), but its detailed route ends with 4 violations on
+  M4, where two rerouted nets meet the VSS via stack at (54.8, 1.1) and
+  (54.8, 1.6) um near the south edge. It is therefore not yet in the chain
+  to the final stage, which still reads the routed tile with the old tree.
 - The tile's detailed routing with hold margins of 20 and 15 ps took 2 h 47
   min and about 40 router passes (9 before). The pin band along the south
   edge is the crowded part.
@@ -129,7 +130,8 @@ Other targets:
 | `make vectors` | the bench vectors in `tests/cases/` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make tile-place` | the tile through detailed placement (`build/nlc_tile/3_place.odb`) |
-| `make tile-cts`, `tile-route`, `tile-eco`, `tile-final` | the tile's clock tree, routing, scan enable ECO, fill and GDS |
+| `make tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, fill and GDS |
+| `make tile-eco` | the scan enable ECO on the routed tile (not in the chain yet) |
 | `make top-cts`, `top-groute`, `top-route`, `top-final` | the top's clock trees, routing, fill and GDS (detailed route not finished yet) |
 | `make top-place` | the top through detailed placement (`build/nlc_top/3_place.odb`) |
 | `make signoff` | both levels to GDS, `signoff run` at both levels and the own checks (`scripts/signoff.sh`) |
