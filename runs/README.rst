@@ -100,6 +100,15 @@ is a sign-off run.
      - 17
      - 
      - 60.4% utilization
+   * - tile-scan-enable-eco
+     - tile, 4 terms
+     - ECO route (failed)
+     - 
+     - 
+     - 
+     - 
+     - 4
+     - 
    * - top-groute-m6
      - top, 4-term tile
      - global route
