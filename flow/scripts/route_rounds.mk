@@ -1,0 +1,5 @@
+# The detailed-route stages of both levels source flow/scripts/route_rounds.tcl,
+# so each has a second stamp on that file's content.
+$(eval $(call stamp,route-rounds,flow/scripts/route_rounds.tcl))
+$(TILE_BUILD)/5_2_route.odb: $(BUILD)/stamps/route-rounds.sum
+$(TOP_BUILD)/5_2_route.odb: $(BUILD)/stamps/route-rounds.sum
