@@ -53,9 +53,18 @@ detailed_placement
 
 # setup and hold repair
 # Hold inside the tile reads a few ps worse in flat timing of the top than
-# alone, so the hold margin is 20 ps.
+# alone, so the hold margin is 20 ps. An input's hold budget of 0 ps leaves
+# out the clock-to-output and wire delay of the top's launching register, so
+# the inputs keep 5 ps of it: their minimum delay is raised by 15 ps for the
+# repair and put back after it.
+# The repair may use the kit's hold buffers (HB*), which are left out of
+# every other step. Built from BUFx2 alone, the 3,400-odd hold buffers filled
+# the band along the pins to 90% and most of its violations at detailed route
+# lay there.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
+set_input_delay {*}$outside -min 15 $data_inputs
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 20
 
 # Hold in shift mode differs from the functional mode only in the scan
@@ -64,6 +73,8 @@ repair_timing -hold -hold_margin 20
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 $data_inputs
+set_dont_use [get_lib_cells */HB*]
 
 detailed_placement
 optimize_mirroring

@@ -69,10 +69,15 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
+# The inputs keep 5 ps of the hold margin, as at the clock tree stage.
+set_input_delay {*}$outside -min 10 $data_inputs
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 15
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 $data_inputs
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \
