@@ -84,9 +84,9 @@ Clock pins 2,245, worst clock pin slew 35.0 ps. The own checks on the final
 tile: LOADS PASS (most 16 on a datapath register, 61 exempt control
 registers over 16), utilization 66.5% against a ceiling of 72.0%, SLVT 0.0%
 of 29,116 cells, SCAN PASS (4 chains of 561 to 562 flops).
-``nlc_tile_final.png`` shows the routed tile (flip-flops red, other cells
-blue); the dense band along the south edge holds the pin registers and their
-hold buffers.
+The dense band along the south edge of the routed tile holds the pin
+registers and their hold buffers (``nlc_tile_final.png`` now shows the tile of
+``tile-hold-buffer-cells``).
 
 A whole ``signoff run signoff/nlc_tile.toml --record`` on this tile (not a
 clean checkout) ended:

@@ -145,9 +145,19 @@ is a sign-off run.
      - 0
      - 11
      - 
+   * - tile-hold-buffer-cells
+     - tile, 4 terms
+     - routed, GDS, whole sign-off run (SIGNOFF PASS)
+     - +16.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 65.6% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top, tiles and SRAMs in
 grey, flip-flops red, other cells blue, pass-through regions green) and
-``nlc_tile_cts.png`` (the tile after its clock tree), ``nlc_top_groute.png``
+``nlc_tile_cts.png`` (the tile after its clock tree), ``nlc_tile_final.png``
+(the routed tile of ``tile-hold-buffer-cells``), ``nlc_top_groute.png``
 (the top after global route), ``nlc_top_spine_groute.png`` (the top after
 global route with the clone and clock pin changes).

@@ -1,15 +1,15 @@
 name,figure,value
 nlc_tile,bench_latency_cycles,16
 nlc_tile,bench_throughput_gsps,8.5016
-nlc_tile,cell_area_um2,3594.86
+nlc_tile,cell_area_um2,3544.86
 nlc_tile,core_area_um2,5402.59
 nlc_tile,die_area_um2,5562.91
 nlc_tile,excepted_endpoints,0
 nlc_tile,exceptions,1
-nlc_tile,hold_slack_ns,0.012904
+nlc_tile,hold_slack_ns,0.008848
 nlc_tile,period_ns,0.941
-nlc_tile,power_mw,15.4788
-nlc_tile,setup_slack_ns,0.016033
+nlc_tile,power_mw,14.7686
+nlc_tile,setup_slack_ns,0.016518
 nlc_tile,synth_cells,25400
 nlc_tile,timed_endpoints,11446
-nlc_tile,wire_length_um,114063
+nlc_tile,wire_length_um,103204
