@@ -209,6 +209,78 @@ dict for {pin buffer} $tile_pin_buffers {
   puts "$pin clocked from [[[$buffer findITerm A] getNet] getName]"
 }
 
+# pass-through region clocks
+# The builder clocked stage A's registers from a leaf outside its fenced
+# region, at the end of a long wire (leaf delay 121.6 ps), 43 ps after the
+# mean register arrival at FF. Each of the stage's inputs then needed 45 ps
+# more hold delay, and the region no longer legalized. Each region now gets
+# four buffers of its own among its registers, west to east, which move up
+# the tree together while the registers come more than 15 ps after the mean.
+set region_buffers {}
+foreach group [$block getGroups] {
+  if {[$group getRegion] eq "NULL"} continue
+  set loads {}
+  foreach inst [$group getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    lappend loads [list [lindex [$inst getLocation] 0] $clock]
+  }
+  if {![llength $loads]} continue
+  set loads [lsort -integer -index 0 $loads]
+  set net [[lindex $loads 0 1] getNet]
+  set size [expr {int(ceil([llength $loads] / 4.0))}]
+  set buffers {}
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set part [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach entry $part {
+      lassign [[[lindex $entry 1] getInst] getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x / double([llength $part])}]
+      set y [expr {$y + $inst_y / double([llength $part])}]
+    }
+    set buffer [add_clock_buffer clkbuf_region_[$group getName]_[llength $buffers] BUFx12_ASAP7_75t_L \
+      $net [lmap entry $part {lindex $entry 1}] $x $y]
+    $group addInst $buffer
+    lappend buffers $buffer
+  }
+  dict set region_buffers $group $buffers
+}
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+set moved 1
+while {$moved} {
+  set moved 0
+  set register_mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
+  dict for {group buffers} $region_buffers {
+    set sink [lindex [get_pins -of_objects [get_nets [[[[lindex $buffers 0] findITerm Y] getNet] getName]] \
+      -filter "direction == input"] 0]
+    if {[pin_arrival $sink slow] - $register_mean <= 15.0} continue
+    set old [[[lindex $buffers 0] findITerm A] getNet]
+    set driver [$old getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set branch [[[$driver getInst] getFirstInput] getNet]
+    if {$branch eq "NULL" || [$branch getFirstOutput] eq "NULL"} continue
+    foreach buffer $buffers {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $branch
+    }
+    # A tree buffer that drove only this region goes with its net.
+    if {[llength [$old getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old
+    }
+    incr moved
+  }
+  if {$moved} {
+    estimate_parasitics -placement
+  }
+}
+dict for {group buffers} $region_buffers {
+  puts "region [$group getName] clocked from [[[[lindex $buffers 0] findITerm A] getNet] getName]"
+}
+
 # tile and clock alignment
 # A tile's registers are clocked at its pin's arrival plus the view's
 # insertion delay, which should meet the mean at the top's own registers.
@@ -324,8 +396,15 @@ set_case_analysis 0 [get_ports scan_en]
 # inside its fenced region, where chains of the smallest buffer don't fit,
 # so the kit's hold buffers (HB*), which the flow otherwise bars with
 # every *xp* cell, are free for hold repair.
+# The inputs keep 5 ps of the 10 ps margin, as in the tile, because their
+# 0 ps budget leaves out the launching register's delay: their minimum delay
+# is raised by 5 ps for the repair, and the SDC is read again after it. With
+# the whole margin, stage A's inputs took three hold buffers each and its
+# region no longer legalized.
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells */HB*]
+set_input_delay {*}$core_outside -min 5 [concat $adc_ports $peer_inputs $gain_ports $scan_core_inputs [get_ports core_rst_n]]
+set_input_delay {*}$axi_outside -min 5 [concat $axi_inputs [get_ports {scan_in[39] axi_rst_n}]]
 repair_timing -hold -hold_margin 10
 
 # Hold in shift mode differs from the functional mode only in the scan
@@ -333,8 +412,8 @@ repair_timing -hold -hold_margin 10
 # left free for a second hold repair.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
 set_dont_use [get_lib_cells */HB*]
+read_constraints $func_sdc
 
 join_region_drivers
 detailed_placement -max_displacement {100 100}
