@@ -33,7 +33,6 @@ proc place_edge {edge from to layers names} {
   dict for {layer_name layer_ports} $per_layer {
     set layer [$tech findLayer $layer_name]
     set width [$layer getWidth]
-    set clearance [expr {$width / 2 + [$layer getSpacing]}]
     set length [expr {max(2 * $width, int(ceil([$layer getArea] * $dbu * $dbu / $width / 4.0)) * 4)}]
     set grid [$block findTrackGrid $layer]
     set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
@@ -50,8 +49,14 @@ proc place_edge {edge from to layers names} {
             east  { expr {[$box xMax] >= $die_edge - $dbu} }
             west  { expr {[$box xMin] <= $dbu} }
           }]
+          # A strap is wider than a wire, so the spacing that it needs comes
+          # from the layer's table for its width (72 nm on M6, not 32 nm).
           if {$near} {
-            lappend blocked [expr {$horizontal ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+            set strap_width [expr {min([$box getDX], [$box getDY])}]
+            set strap_length [expr {max([$box getDX], [$box getDY])}]
+            set clearance [expr {$width / 2 + [$layer getSpacing $strap_width $strap_length]}]
+            lappend blocked [expr {$horizontal ? [list [$box yMin] [$box yMax] $clearance] \
+              : [list [$box xMin] [$box xMax] $clearance]}]
           }
         }
       }
@@ -62,7 +67,8 @@ proc place_edge {edge from to layers names} {
       if {$track < $from * $dbu || $track > $to * $dbu} continue
       set clear 1
       foreach span $blocked {
-        if {$track > [lindex $span 0] - $clearance && $track < [lindex $span 1] + $clearance} {
+        lassign $span low high clearance
+        if {$track > $low - $clearance && $track < $high + $clearance} {
           set clear 0
           break
         }
