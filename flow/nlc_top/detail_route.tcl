@@ -12,10 +12,11 @@ file mkdir $reports
 set_thread_count 8
 
 # detailed route
-# 16 passes, then one round of rip-up and reroute of 12 passes on the nets
-# that the violations name (flow/scripts/route_rounds.tcl). A report every
-# four passes (5_2_route_drc.rpt-N.rpt) shows where the violations stay.
-set violations [route_rounds::route $reports/5_2_route_drc.rpt $build/logs/5_2_route_maze.log 16 12 1]
+# 16 passes, then one round of rip-up and reroute of 4 passes on the nets
+# that the violations name (flow/scripts/route_rounds.tcl). A pass of the
+# top takes 5 to 20 min, so the round is short. A report every four passes
+# (5_2_route_drc.rpt-N.rpt) shows where the violations stay.
+set violations [route_rounds::route $reports/5_2_route_drc.rpt $build/logs/5_2_route_maze.log 16 4 1]
 if {![design_is_routed]} {
   error "detailed route left nets unrouted"
 }
