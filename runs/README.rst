@@ -154,6 +154,24 @@ is a sign-off run.
      - 0
      - 0
      - 65.6% utilization
+   * - top-route-and-region-clocks
+     - top, tile of 74a7de1 (top-v5)
+     - detailed route, 16 passes (stopped in the rip-up round)
+     - -73.1 (global route)
+     - -144.5
+     - +4.9
+     - 0
+     - 1
+     - 61.1% utilization
+   * - top-route-and-region-clocks
+     - top, tile of tile-hold-buffer-cells
+     - global route
+     - -5.4
+     - -8.5
+     - -2.6
+     - 0
+     - 
+     - 60.7% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top, tiles and SRAMs in
 grey, flip-flops red, other cells blue, pass-through regions green) and

@@ -20,13 +20,14 @@ timing of every action) and *Boylebrook-NLC design review*
 ## Targets and results
 
 Figures are from the commit that adds this table. The tile's come from a
-whole `signoff run signoff/nlc_tile.toml --record` on the tile that `make
-tile-final` routed with the flow of commit `74a7de1` (not a clean checkout),
-which gave "SIGNOFF FAIL nlc_tile: 25 passed; failed: electrical, record"
-(`runs/2026-12-24-tile-route-hold-margin.rst`). The top's come from the
-flow's reports of scratch builds of the committed flow, and the bench figures from `signoff run --only
-lock,design,bench,coverage,mutants` at both levels. Nothing has been signed
-off, and the top's whole run has not been made.
+whole `signoff run signoff/nlc_tile.toml` on the tile that `make tile-final`
+routed with the flow of commit `be1fda6` (project build, not a clean
+checkout), which gave "SIGNOFF PASS nlc_tile: 27 passed"
+(`runs/2026-12-25-tile-hold-buffer-cells.rst`). The top's come from the
+flow's reports of the project build on that tile, and the bench figures
+from `signoff run --only lock,design,bench,coverage,mutants` at both levels.
+The top has no final database and no whole sign-off run, so the design is
+not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,22 +39,23 @@ off, and the top's whole run has not been made.
 | Tile cells | planned 26,000 | 25,400 (NUM_TERMS 4) | tile synthesis |
 | Top's own cells | estimated 13,000 | 19,836 | top synthesis |
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um | outline, fixed at RTL freeze (`054e06b`) |
-| Tile utilization | 60% | 60.2% placed, 66.5% routed | floorplan check, `make check-utilization-tile` |
-| Top utilization of placeable area | 52% | 51.6% at floorplan, 56.1% placed | floorplan check |
-| Placed setup at SS, ideal clocks | no worse than about -47 ps | tile +6.9 ps, top -97.0 ps | flow placement reports (`make tile-place`; top: scratch build of `runs/2026-12-25-top-groute-m6.rst`) |
-| Setup at SS, 941 ps | met in both modes | tile +16.0 ps func, +6,819 ps shift; top -73.1 ps at global route (scan_in ports of the east tiles; -15.6 ps before the clone and clock pin changes) | tile: whole `signoff run` on the routed tile; top: flow report of a scratch build (`runs/2026-12-25-top-spine-congestion.rst`) |
-| Hold at FF | met in both modes | tile +12.9 ps func and shift; top +4.9 ps at global route | tile: whole `signoff run`; top: flow report of a scratch build (`runs/2026-12-25-top-spine-congestion.rst`) |
+| Tile utilization | 60% | 60.2% placed, 65.6% routed | floorplan check, `make check-utilization-tile` |
+| Top utilization of placeable area | 52% | 51.6% at floorplan, 55.7% placed | floorplan check |
+| Placed setup at SS, ideal clocks | no worse than about -47 ps | tile +6.9 ps, top -75.9 ps | flow placement reports (`make tile-place`, `make top-place`) |
+| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -5.4 ps at global route | tile: whole `signoff run`; top: flow report (`runs/2026-12-25-top-route-and-region-clocks.rst`) |
+| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top -2.6 ps at global route | tile: whole `signoff run`; top: flow report (`runs/2026-12-25-top-route-and-region-clocks.rst`) |
 | Data path register loads, tile | at most 16 | 16 | `make check-loads` on the routed tile |
 | SLVT share | at most 28% a level | 0% | Vt check |
-| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.26% (15.5 mW), top not run | tile: whole `signoff run` |
+| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW), top not run | tile: whole `signoff run` |
 | Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most | floorplan check |
 
 
 ## Status
 
-The design is not signed off. `make signoff` (below) has not yet been run
-from a clean checkout, and neither level has a whole sign-off run on the
-current flow.
+The design is not signed off. The tile has a whole sign-off run that gave
+SIGNOFF PASS on the project build (not a clean checkout). The top has no
+final database, and `make signoff` (below) has not yet been run from a clean
+checkout.
 
 RTL freeze is declared at commit `054e06b`, the last commit that changed
 `rtl/`. The outline is fixed with it (die 340.740 x 170.370 um, tile
@@ -64,7 +66,7 @@ finding or a failing test.
 Closed so far: the specification, the review table, the reference model and
 its vectors, the RTL at full size, the testbench with twelve runs, coverage
 and mutants in CI, the constraints of both levels and modes, the tile flow to
-GDS, the top flow through placement, the IR feed points of the top, and these
+GDS with its sign-off run, the top flow through global route, the IR feed points of the top, and these
 own checks, each with a run on a bad input that must fail:
 
 | Check | Target | Negative run |
@@ -79,41 +81,30 @@ own checks, each with a run on a bad input that must fail:
 
 Open:
 
-- The top misses placed timing by 50 ps (-97.0 ps against about -47 ps) on
-  scan outputs of the east tiles, with the platform's average wire
-  resistance (scratch build of `runs/2026-12-25-top-groute-m6.rst`). At
-  global route, on routed parasitics, scan_in ports of the east tiles fail
-  in the functional mode: -15.6 ps in that build, -73.1 ps in the build of
-  the current flow, where the worst one's last net runs 213 um on M2 along
-  the spine (`runs/2026-12-25-top-spine-congestion.rst`). A placement model that
-  moved the tiles' launch by their insertion delay hid the miss and was
-  reverted (`runs/2026-12-25-top-place-tile-latency.rst`).
-- The top has no final database, GDS or whole sign-off run, and `make
-  signoff` has not reached it. Its first detailed route stalled near 1,370
-  violations after eight passes, most of them in the spine between the tile
-  rows, where the clone stage had stacked the coefficient copies of two
-  tile columns between them. With the copies at their own column's pins
-  and a buffer at each tile clock pin, a scratch build of the committed
-  flow routed globally with 0 overflow (setup -73.1 ps at SS on scan_in
-  ports of the east tiles, hold +4.9 ps at FF) and its detailed route came
-  down to 72 violations after 10 passes, all in the spine's two fullest
-  places, and had not finished (`runs/2026-12-25-top-spine-congestion.rst`).
-  Flat timing and the scan shift simulation have not run on final
-  netlists, and `signoff/pending` lists what fails for that reason.
-- The routed tile of the last whole sign-off run fails sign-off's slew limit
-  on the scan enable tree (21 SE pins at FF, worst 0.344 ns against
-  0.32 ns). The tile's global-route stage now splits every net of that tree
-  with more than 16 loads into placement clusters behind their own buffers
-  (34 nets into 157 clusters) before the route, and repairs design rules
-  with scan_en free (`runs/2026-12-25-tile-scan-enable-split.rst`). Routed
-  with it, the tile's detailed route was still at 11 violations after 45
-  router passes and about 4 h, so it has not been finished or signed off.
-  A scripted ECO that made the same split on the routed tile ended its
-  detailed route with 4 violations (`runs/2026-12-25-tile-scan-enable-eco.rst`)
-  and was dropped.
-- The tile's detailed routing with hold margins of 20 and 15 ps took 2 h 47
-  min and about 40 router passes (9 before). The pin band along the south
-  edge is the crowded part.
+- The top has no final database, GDS or whole sign-off run. On the current
+  tile its global route closes with 0 overflow, setup -5.4 ps at SS and hold
+  -2.6 ps at FF (tile-to-top and LMS sum paths), and its detailed route had
+  not finished (`runs/2026-12-25-top-route-and-region-clocks.rst`). A
+  scratch build on the previous tile routed to one violation in 16 router
+  passes, about 3.5 h on a shared machine: a pin too close to an M6 strap,
+  which the pin stage now avoids. Flat timing and the scan shift simulation
+  have not run on the top's final netlist, and `signoff/pending` lists what
+  fails for that reason.
+- The top misses placed timing by 29 ps (-75.9 ps against about -47 ps) on
+  `scan_out[29]`, a scan output of an east tile, with the platform's average
+  wire resistance. A placement model that moved the tiles' launch by their
+  insertion delay hid the miss and was reverted
+  (`runs/2026-12-25-top-place-tile-latency.rst`).
+- The tile's inputs now keep 5 ps of the 20 ps hold margin, so the top must
+  give more hold delay at the tile pins. Flat timing of the top with this
+  tile has not run, so whether 5 ps covers the difference between the tile
+  alone and the tile in the top is not known
+  (`runs/2026-12-25-tile-hold-buffer-cells.rst`).
+- The detailed route at both levels stops after a fixed number of passes
+  (30 for the tile, 16 for the top) and one short round of rip-up and
+  reroute, and the later stages go on with what is left. The count stands
+  in the stage summary and the router's report, and the sign-off run's DRC
+  and LVS judge the layout.
 - Under another draw of mutants (`--seed 2`) the tile's control mutants reach
   13 of 20, under the bar of 14. The survivors hold an accumulator clock gate
   open, which only costs power and changes no output, and the tool's proof
