@@ -136,25 +136,55 @@ dict for {inst entry} $srams {
 detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 
-set moved 1
-while {$moved} {
-  set moved 0
-  set register_mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
-  dict for {inst buffer} $sram_buffers {
-    if {[pin_arrival [get_pins [$buffer getName]/Y] slow] - $register_mean <= 15.0 - $sram_lead} continue
+# Moves buffers that share one input net to the branch above that net's
+# driver, and returns 1 if they moved. A tree buffer left with no other load
+# goes with its net.
+proc climb_tree {buffers} {
+  set old [[[lindex $buffers 0] findITerm A] getNet]
+  set driver [$old getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set branch [[[$driver getInst] getFirstInput] getNet]
+  if {$branch eq "NULL" || [$branch getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  foreach buffer $buffers {
     set input [$buffer findITerm A]
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set branch [[[$driver getInst] getFirstInput] getNet]
-    if {$branch eq "NULL" || [$branch getFirstOutput] eq "NULL"} continue
     $input disconnect
     $input connect $branch
-    incr moved
   }
-  if {$moved} {
-    estimate_parasitics -placement
+  if {[llength [$old getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old
+  }
+  return 1
+}
+
+# Moves each set of buffers (a dict of key and buffer list) up the tree
+# while the command late, given the key, the buffers and the mean register
+# arrival at SS, says that they come too late.
+proc climb_while_late {sets late} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    set mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
+    dict for {key buffers} $sets {
+      if {[{*}$late $key $buffers $mean]} {
+        incr moved [climb_tree $buffers]
+      }
+    }
+    if {$moved} {
+      estimate_parasitics -placement
+    }
   }
 }
+
+proc sram_late {inst buffers mean} {
+  global sram_lead
+  expr {[pin_arrival [get_pins [[lindex $buffers 0] getName]/Y] slow] - $mean > 15.0 - $sram_lead}
+}
+climb_while_late $sram_buffers sram_late
 dict for {inst buffer} $sram_buffers {
   puts "[$inst getName] clocked from [[[$buffer findITerm A] getNet] getName]"
 }
@@ -180,31 +210,11 @@ foreach pin [lsort -dictionary [lmap pin [get_pins -of_objects [get_cells -filte
 detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 set tile_insertion [view_insertion SS]
-set moved 1
-while {$moved} {
-  set moved 0
-  set register_mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
-  dict for {pin buffer} $tile_pin_buffers {
-    if {[pin_arrival [get_pins $pin] slow] + $tile_insertion - $register_mean <= 15.0} continue
-    set input [$buffer findITerm A]
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set branch [[[$driver getInst] getFirstInput] getNet]
-    if {$branch eq "NULL" || [$branch getFirstOutput] eq "NULL"} continue
-    set old [$input getNet]
-    $input disconnect
-    $input connect $branch
-    # A tree buffer that drove only this tile goes with its net.
-    if {[llength [$old getITerms]] == 1} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $old
-    }
-    incr moved
-  }
-  if {$moved} {
-    estimate_parasitics -placement
-  }
+proc tile_late {pin buffers mean} {
+  global tile_insertion
+  expr {[pin_arrival [get_pins $pin] slow] + $tile_insertion - $mean > 15.0}
 }
+climb_while_late $tile_pin_buffers tile_late
 dict for {pin buffer} $tile_pin_buffers {
   puts "$pin clocked from [[[$buffer findITerm A] getNet] getName]"
 }
@@ -248,35 +258,12 @@ foreach group [$block getGroups] {
 }
 detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
-set moved 1
-while {$moved} {
-  set moved 0
-  set register_mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
-  dict for {group buffers} $region_buffers {
-    set sink [lindex [get_pins -of_objects [get_nets [[[[lindex $buffers 0] findITerm Y] getNet] getName]] \
-      -filter "direction == input"] 0]
-    if {[pin_arrival $sink slow] - $register_mean <= 15.0} continue
-    set old [[[lindex $buffers 0] findITerm A] getNet]
-    set driver [$old getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set branch [[[$driver getInst] getFirstInput] getNet]
-    if {$branch eq "NULL" || [$branch getFirstOutput] eq "NULL"} continue
-    foreach buffer $buffers {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $branch
-    }
-    # A tree buffer that drove only this region goes with its net.
-    if {[llength [$old getITerms]] == 1} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $old
-    }
-    incr moved
-  }
-  if {$moved} {
-    estimate_parasitics -placement
-  }
+proc region_late {group buffers mean} {
+  set sink [lindex [get_pins -of_objects [get_nets [[[[lindex $buffers 0] findITerm Y] getNet] getName]] \
+    -filter "direction == input"] 0]
+  expr {[pin_arrival $sink slow] - $mean > 15.0}
 }
+climb_while_late $region_buffers region_late
 dict for {group buffers} $region_buffers {
   puts "region [$group getName] clocked from [[[[lindex $buffers 0] findITerm A] getNet] getName]"
 }
