@@ -109,3 +109,38 @@ project build is -75.9 ps (TNS -190.3 ps) on ``scan_out[29]``, against
 
 Open: the top's detailed route, final stage and whole sign-off run on the
 new tile, and the hold misses above.
+
+Placement wire model (tried, not kept)
+--------------------------------------
+
+The placed miss on ``scan_out[29]`` (-75.9 ps) rests on the platform's
+average signal wire, 32.3 ohm/um, while the top's global route puts 52% of
+its wire on M6 and M7. Weighted by the global route's demand per layer, the
+top's wire averages 21.4 ohm/um and 0.170 fF/um. A scratch build
+(``top-rc``) placed the project build's pinned floorplan with those values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ps)
+     - Platform wire (project build)
+     - Top's own average (top-rc)
+   * - placed setup SS
+     - -75.9
+     - +3.4
+   * - clock tree setup SS, shift hold SS
+     - -60.1, +15.1
+     - -22.5, -73.1
+   * - global route setup SS
+     - -5.4
+     - -35.0
+   * - global route shift hold SS, FF
+     - +13.2, -2.6
+     - -91.0, -72.9
+
+The lighter wire let placement repair leave long nets with fewer buffers,
+and the global route then read them worse: the estimate hid the miss rather
+than removing it. The shift-mode hold repair after the clock tree also
+stopped with ``[WARNING RSZ-0064] Unable to repair all hold checks within
+margin.`` on 36 endpoints, not looked into further. The change was not
+committed.

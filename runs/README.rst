@@ -172,6 +172,15 @@ is a sign-off run.
      - 0
      - 
      - 60.7% utilization
+   * - top-route-and-region-clocks
+     - top, tile of tile-hold-buffer-cells, top's own wire average (not kept)
+     - global route
+     - -35.0 (+3.4 placed)
+     - -47.0
+     - -91.0 (shift)
+     - 0
+     - 
+     - 60.9% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top, tiles and SRAMs in
 grey, flip-flops red, other cells blue, pass-through regions green) and

@@ -94,7 +94,10 @@ Open:
   `scan_out[29]`, a scan output of an east tile, with the platform's average
   wire resistance. A placement model that moved the tiles' launch by their
   insertion delay hid the miss and was reverted
-  (`runs/2026-12-25-top-place-tile-latency.rst`).
+  (`runs/2026-12-25-top-place-tile-latency.rst`). Wire values averaged over
+  the top's own routed layers read +3.4 ps placed but -35.0 ps at global
+  route (-5.4 ps with the platform's values), so they were not kept
+  (`runs/2026-12-25-top-route-and-region-clocks.rst`).
 - The tile's inputs now keep 5 ps of the 20 ps hold margin, so the top must
   give more hold delay at the tile pins. Flat timing of the top with this
   tile has not run, so whether 5 ps covers the difference between the tile
