@@ -965,6 +965,11 @@ def run_gating():
     run.pulse_core_reset(2)
     run.next_event("landed")
     run.step(50)
+
+    # valid gaps in the epoch that the read-back carries
+    # The terms keep forming products of the held window while valid is low,
+    # so an accumulator that adds them shows in the coefficients.
+    run.stream(pattern=Bursts(74))
     run.write(ADDR_CTRL, ctrl(correct=1, adapt=1, step=0))
     run.next_event("commit")
     run.step(20)

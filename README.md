@@ -34,8 +34,8 @@ not signed off.
 | Throughput | at least 8.5 GS/s | 8.5016 GS/s | bench, `test=workload` |
 | Latency, input register to output register | exactly 16 cycles | 16 | bench, every run |
 | Bit-exact against the model | every port, every cycle | 12 of 12 runs pass | bench |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.5% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (top and tile) | signoff mutants, default draw |
+| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; tile 100%, 100% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | signoff mutants, default draw |
 | Tile cells | planned 26,000 | 25,400 (NUM_TERMS 4) | tile synthesis |
 | Top's own cells | estimated 13,000 | 19,836 | top synthesis |
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um | outline, fixed at RTL freeze (`054e06b`) |
@@ -109,12 +109,15 @@ Open:
   in the stage summary and the router's report, and the sign-off run's DRC
   and LVS judge the layout.
 - Under another draw of mutants (`--seed 2`) the tile's control mutants reach
-  13 of 20, under the bar of 14. The survivors hold an accumulator clock gate
-  open, which only costs power and changes no output, and the tool's proof
-  does not finish in its time limit. One top survivor of the default draw
-  (the reset term of the accumulator clock gate) is equivalent for the same
-  kind of reason: every core reset is followed by a load whose restart clears
-  the accumulators.
+  15 of 20 (bar 14). The gating run adapts through valid gaps before its last
+  read-back, which catches an accumulator that adds on invalid words. The five
+  control survivors hold an accumulator clock gate open or drop its reset
+  term. An open gate only costs power, because the contribution is zero then,
+  and every core reset is followed by a load whose restart clears the
+  accumulators, so no port shows either change. The bench may not reach
+  inside the design to watch the gate, and the tool's proof ends in "Networks
+  are not equivalent" within the first two cycles, so they stay survivors.
+  The default draw leaves survivors of the same kind at both levels.
 - The constraints set no clock-path slew limit, so no own clock-slew script
   is needed; the sign-off command's clock slew check (60 ps at TT) applies.
 
