@@ -3,6 +3,115 @@ source flow/nlc_top/load.tcl
 load_stage 3_3_scan.odb
 estimate_parasitics -placement
 
+# scan paths of the tiles
+# The tiles' chain ends run between the tile pins on the spine and the scan
+# ports at the west end of the south edge. The shortest tree of such a net
+# runs under the tiles, and timing-driven placement leaves the port's buffer
+# and its repair buffers there, off any row. Legalization then pulled them
+# back into the spine up to 80 um off their line, and scan_out[29] lost
+# 58 ps. So the port's buffer goes back to its port, the other buffers come
+# off, and one buffer at the spine's west end makes the net run along the
+# spine and down the head, where repair finds rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_low {}
+set spine_high {}
+set spine_west {}
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nlc_tile"} continue
+  lappend tiles $inst
+  set box [$inst getBBox]
+  lappend spine_low [$box yMax]
+  lappend spine_high [$box yMin]
+  lappend spine_west [$box xMin]
+}
+set spine_end [list [expr {[tcl::mathfunc::min {*}$spine_west] / double($dbu) - 3.0}] \
+  [expr {([tcl::mathfunc::min {*}$spine_low] + [tcl::mathfunc::max {*}$spine_high]) / 2.0 / $dbu}]]
+
+proc single_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && [string match BUF* [$master getName]]}]
+}
+
+proc port_side {net} {
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+
+proc to_port {buffer net} {
+  global dbu
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + $dbu}]
+}
+
+proc first_term {inst direction} {
+  foreach term [$inst getITerms] {
+    if {($direction eq "in" && [$term isInputSignal]) || ($direction eq "out" && [$term isOutputSignal])} {
+      return $term
+    }
+  }
+  error "[$inst getName] has no signal $direction pin"
+}
+
+set spine_loads {}
+set spine_names {}
+set stray {}
+foreach tile $tiles {
+  foreach iterm [$tile getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {!([string match scan_in* $pin] || [string match scan_out* $pin]) || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set load [get_pins [$tile getName]/$pin]
+      while 1 {
+        set driver ""
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || ![single_buffer $driver]} {
+          error "[$tile getName]/$pin is not driven through buffers from its port"
+        }
+        set input [first_term $driver in]
+        if {[port_side [$input getNet]]} {
+          to_port $driver [$input getNet]
+          break
+        }
+        lappend stray [$driver getName]
+        set net [$input getNet]
+      }
+    } else {
+      while 1 {
+        set sink ""
+        foreach term [$net getITerms] {
+          if {[$term isInputSignal]} { set sink [$term getInst] }
+        }
+        if {$sink eq "" || ![single_buffer $sink]} {
+          error "[$tile getName]/$pin does not reach its port through buffers"
+        }
+        set output [first_term $sink out]
+        if {[port_side [$output getNet]]} {
+          to_port $sink [$output getNet]
+          break
+        }
+        lappend stray [$sink getName]
+        set net [$output getNet]
+      }
+      set load [get_pins [$sink getName]/[[[first_term $sink in] getMTerm] getName]]
+    }
+    lappend spine_loads $load
+    lappend spine_names spine_[$tile getName]_[string map {[ _ ] {}} $pin]
+  }
+}
+if {[llength $stray]} {
+  remove_buffers {*}$stray
+}
+foreach load $spine_loads name $spine_names {
+  insert_buffer -load_pins [list $load] -buffer_cell BUFx12f_ASAP7_75t_L -location $spine_end \
+    -buffer_name $name -net_name $name
+}
+puts "Scan nets of the tiles: [llength $stray] buffers taken off, [llength $spine_names] buffered at the spine's west end"
+estimate_parasitics -placement
+
 # electrical repair
 # repair_design leaves a net under case analysis alone, so the functional
 # case analysis on scan_en is lifted while the enable gets its buffer tree.
@@ -30,8 +139,6 @@ repair_timing -setup -skip_last_gasp
 # scan enable in the pass-through regions
 # The enable's tree stays out of the fenced rows, so each region gets a buffer
 # of its own at its centre that drives its registers' SE pins.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach group [$block getGroups] {
   set pins {}
   foreach pin [get_pins -hierarchical */SE] {
