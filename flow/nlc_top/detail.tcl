@@ -10,8 +10,8 @@ estimate_parasitics -placement
 # and its repair buffers there, off any row. Legalization then pulled them
 # back into the spine up to 80 um off their line, and scan_out[29] lost
 # 58 ps. So the port's buffer goes back to its port, the other buffers come
-# off, and one buffer at the spine's west end makes the net run along the
-# spine and down the head, where repair finds rows.
+# off, and a buffer at the spine's west end with repeaters along the spine
+# makes the net run where the rows are.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_low {}
@@ -55,6 +55,7 @@ proc first_term {inst direction} {
 
 set spine_loads {}
 set spine_names {}
+set spine_pins {}
 set stray {}
 foreach tile $tiles {
   foreach iterm [$tile getITerms] {
@@ -99,17 +100,41 @@ foreach tile $tiles {
       set load [get_pins [$sink getName]/[[[first_term $sink in] getMTerm] getName]]
     }
     lappend spine_loads $load
+    lappend spine_pins $iterm
     lappend spine_names spine_[$tile getName]_[string map {[ _ ] {}} $pin]
   }
 }
 if {[llength $stray]} {
   remove_buffers {*}$stray
 }
-foreach load $spine_loads name $spine_names {
-  insert_buffer -load_pins [list $load] -buffer_cell BUFx12f_ASAP7_75t_L -location $spine_end \
-    -buffer_name $name -net_name $name
+
+# Along the spine the net gets a repeater every 80 um at most, since the
+# tile pins set no transition limit that would make repair buffer it.
+set spine_x [lindex $spine_end 0]
+set spine_y [lindex $spine_end 1]
+set repeaters 0
+foreach load $spine_loads name $spine_names iterm $spine_pins {
+  set buffer [insert_buffer -load_pins [list $load] -buffer_cell BUFx12f_ASAP7_75t_L -location $spine_end \
+    -buffer_name $name -net_name $name]
+  set tile_x [expr {[[$iterm getBBox] xMin] / double($dbu)}]
+  if {[$iterm isInputSignal]} {
+    set from $spine_x
+    set to $tile_x
+  } else {
+    set from $tile_x
+    set to $spine_x
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  set count [expr {int(abs($to - $from) / 80.0)}]
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set x [expr {$from + $k * ($to - $from) / ($count + 1.0)}]
+    set buffer [insert_buffer -load_pins [list $load] -buffer_cell BUFx12f_ASAP7_75t_L \
+      -location [list $x $spine_y] -buffer_name ${name}_$k -net_name ${name}_$k]
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+    incr repeaters
+  }
 }
-puts "Scan nets of the tiles: [llength $stray] buffers taken off, [llength $spine_names] buffered at the spine's west end"
+puts "Scan nets of the tiles: [llength $stray] buffers taken off, [llength $spine_names] buffered at the spine's west end, $repeaters repeaters"
 estimate_parasitics -placement
 
 # electrical repair
