@@ -25,22 +25,28 @@ step() {
 # layout
 # The tile's views are written in a make run of their own, once its final
 # database exists, because make picks the views' source when it starts.
-step tile-final make tile-final BUILD=$BUILD THREADS=$THREADS \
+# When a layout step fails, nothing after it runs, since each check would
+# start the layout again through make. They then stand as NOT RUN.
+if step tile-final make tile-final BUILD=$BUILD THREADS=$THREADS \
   && step tile-views make tile-views BUILD=$BUILD \
-  && step top-final make top-final BUILD=$BUILD THREADS=$THREADS
+  && step top-final make top-final BUILD=$BUILD THREADS=$THREADS; then
 
-# sign-off command at both levels
-step signoff-tile signoff run signoff/nlc_tile.toml -j 4 --out $BUILD/signoff/nlc_tile &
-step signoff-top signoff run signoff/nlc_top.toml -j 4 --out $BUILD/signoff/nlc_top &
+  # sign-off command at both levels
+  # The command refuses a folder with files that it did not write, such as
+  # those of a run that was stopped, so each level starts from an empty one.
+  rm -rf "$BUILD/signoff/nlc_tile" "$BUILD/signoff/nlc_top"
+  step signoff-tile signoff run signoff/nlc_tile.toml -j 4 --out $BUILD/signoff/nlc_tile &
+  step signoff-top signoff run signoff/nlc_top.toml -j 4 --out $BUILD/signoff/nlc_top &
 
-# own checks
-step flat-timing make flat-timing BUILD=$BUILD
-step scan-shift make scan-shift BUILD=$BUILD
-step xcheck make xcheck BUILD=$BUILD
-step check-vt make check-vt BUILD=$BUILD
-step check-loads make check-loads BUILD=$BUILD
-step check-utilization make check-utilization BUILD=$BUILD
-wait
+  # own checks
+  step flat-timing make flat-timing BUILD=$BUILD
+  step scan-shift make scan-shift BUILD=$BUILD
+  step xcheck make xcheck BUILD=$BUILD
+  step check-vt make check-vt BUILD=$BUILD
+  step check-loads make check-loads BUILD=$BUILD
+  step check-utilization make check-utilization BUILD=$BUILD
+  wait
+fi
 
 passed=0
 failed=0
