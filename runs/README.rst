@@ -181,10 +181,38 @@ is a sign-off run.
      - 0
      - 
      - 60.9% utilization
+   * - top-scan-spine
+     - top, ``519215b``
+     - global route
+     - -35.8 (-75.9 placed)
+     - -403.1
+     - +5.1
+     - 0
+     - 
+     - 3,389.0, 60.7% utilization
+   * - top-scan-spine
+     - top, max wire 60 um (not kept)
+     - placement
+     - -112.1
+     - -1,074.6
+     - +18.8
+     - 
+     - 
+     - 3,771.1, 67.5% utilization
+   * - top-scan-spine
+     - top, spine buffer and repeaters (``ff1cef3``)
+     - global route
+     - -10.9 (-23.5 placed)
+     - -30.8
+     - +4.4
+     - 0
+     - 
+     - 3,406.7, 61.0% utilization
 
-Layout pictures: ``nlc_top_place.png`` (the placed top, tiles and SRAMs in
-grey, flip-flops red, other cells blue, pass-through regions green) and
-``nlc_tile_cts.png`` (the tile after its clock tree), ``nlc_tile_final.png``
-(the routed tile of ``tile-hold-buffer-cells``), ``nlc_top_groute.png``
-(the top after global route), ``nlc_top_spine_groute.png`` (the top after
-global route with the clone and clock pin changes).
+Layout pictures: ``nlc_top_place.png`` (the placed top of
+``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
+blue, pass-through regions green) and ``nlc_tile_cts.png`` (the tile after
+its clock tree), ``nlc_tile_final.png`` (the routed tile of
+``tile-hold-buffer-cells``), ``nlc_top_groute.png`` (the top after global
+route), ``nlc_top_spine_groute.png`` (the top after global route with the
+clone and clock pin changes).

@@ -41,9 +41,9 @@ not signed off.
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um | outline, fixed at RTL freeze (`054e06b`) |
 | Tile utilization | 60% | 60.2% placed, 65.6% routed | floorplan check, `make check-utilization-tile` |
 | Top utilization of placeable area | 52% | 51.6% at floorplan, 55.7% placed | floorplan check |
-| Placed setup at SS, ideal clocks | no worse than about -47 ps | tile +6.9 ps, top -75.9 ps | flow placement reports (`make tile-place`, `make top-place`) |
-| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -5.4 ps at global route | tile: whole `signoff run`; top: flow report (`runs/2026-12-25-top-route-and-region-clocks.rst`) |
-| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top -2.6 ps at global route | tile: whole `signoff run`; top: flow report (`runs/2026-12-25-top-route-and-region-clocks.rst`) |
+| Placed setup at SS, ideal clocks | no worse than about -47 ps | tile +6.9 ps, top -23.5 ps | flow placement reports (`make tile-place`; top: scratch build of `ff1cef3`, `runs/2026-12-25-top-scan-spine.rst`) |
+| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -10.9 ps at global route | tile: whole `signoff run`; top: flow report of the scratch build of `ff1cef3` (`runs/2026-12-25-top-scan-spine.rst`) |
+| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +4.4 ps at global route | tile: whole `signoff run`; top: flow report of the scratch build of `ff1cef3` (`runs/2026-12-25-top-scan-spine.rst`) |
 | Data path register loads, tile | at most 16 | 16 | `make check-loads` on the routed tile |
 | SLVT share | at most 28% a level | 0% | Vt check |
 | Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW), top not run | tile: whole `signoff run` |
@@ -90,14 +90,12 @@ Open:
   which the pin stage now avoids. Flat timing and the scan shift simulation
   have not run on the top's final netlist, and `signoff/pending` lists what
   fails for that reason.
-- The top misses placed timing by 29 ps (-75.9 ps against about -47 ps) on
-  `scan_out[29]`, a scan output of an east tile, with the platform's average
-  wire resistance. A placement model that moved the tiles' launch by their
-  insertion delay hid the miss and was reverted
-  (`runs/2026-12-25-top-place-tile-latency.rst`). Wire values averaged over
-  the top's own routed layers read +3.4 ps placed but -35.0 ps at global
-  route (-5.4 ps with the platform's values), so they were not kept
-  (`runs/2026-12-25-top-route-and-region-clocks.rst`).
+- The top's placed timing met its bound once the tile scan nets were kept
+  to the spine (-23.5 ps against about -47 ps; -75.9 ps before), but its
+  global route still misses setup by 10.9 ps on the east tiles' scan inputs
+  (`runs/2026-12-25-top-scan-spine.rst`). The ECO stage on the routed
+  database repairs what detailed routing leaves, and has not yet run on the
+  top.
 - The tile's inputs now keep 5 ps of the 20 ps hold margin, so the top must
   give more hold delay at the tile pins. Flat timing of the top with this
   tile has not run, so whether 5 ps covers the difference between the tile
