@@ -20,14 +20,16 @@ proc net_terminals {net} {
   return [lsort [concat $terminals [lmap bterm [$net getBTerms] {$bterm getName}]]]
 }
 
-# The repair runs only where the routed wires miss the margins that it
-# repairs to, since every change costs a detailed route.
+# The repair runs only where the routed wires miss setup or hold, since
+# every change costs a detailed route, and a route of the changed nets on
+# the routed tile (two hold buffers) grew from 0 to 255 violations and was
+# stopped by DRT-1231 on flip-flops that the repair had not touched.
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 unset_case_analysis [get_ports scan_en]
 set worst_hold [expr {min($worst_hold, [sta::worst_slack -min])}]
 set_case_analysis 0 [get_ports scan_en]
-if {$worst_setup >= 2 && $worst_hold >= 3} {
+if {$worst_setup >= 0 && $worst_hold >= 0} {
   set outcome [format "no ECO: setup %.1f ps and hold %.1f ps on the routed wires" $worst_setup $worst_hold]
 } else {
   # cells and connections as routed
@@ -109,7 +111,7 @@ if {$worst_setup >= 2 && $worst_hold >= 3} {
   # detailed route of the changed nets
   # The router can stop on a pin that it finds no access point for (DRT-1231),
   # also on a net that the repair did not touch. That net's wires come off
-  # too, and the route starts again.
+  # too, and the route starts again, at most three times.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {route_rounds::route $reports/5_3_eco_drc.rpt $build/logs/5_3_eco_maze.log 8 4 1} result]
@@ -118,10 +120,9 @@ if {$worst_setup >= 2 && $worst_hold >= 3} {
       set violations $result
       break
     }
-    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
       error $result
     }
-    set pin_name [string map {\\ {}} $pin_name]
     set split [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
