@@ -8,7 +8,7 @@ BUILD=${BUILD:-build}
 THREADS=${THREADS:-8}
 LOGS=$BUILD/signoff-steps
 mkdir -p "$LOGS"
-rm -f "$LOGS"/*.status
+rm -f "$LOGS"/*.status "$LOGS"/*.log
 
 step() {
   local name=$1

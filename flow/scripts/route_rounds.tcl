@@ -18,9 +18,14 @@ proc route_rounds::report_nets {report} {
   set text [read $file]
   close $file
   set nets {}
+  # The report prints a name as the database holds it, escapes included
+  # (feed_data\[1221\]), and a port's net without them.
   foreach word [regexp -all -inline {net:\S+} $text] {
-    set name [string map {\\ {}} [string range $word 4 end]]
+    set name [string range $word 4 end]
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if {$net eq "NULL"} {
       error "the violation report names net $name, which the design does not have"
     }
