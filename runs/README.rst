@@ -208,6 +208,15 @@ is a sign-off run.
      - 0
      - 
      - 3,406.7, 61.0% utilization
+   * - top-route-clean-checkout
+     - top, clean checkout of ``503a2a2``
+     - detailed route, 17 passes (stopped before the rip-up round)
+     - -10.9 (global route)
+     - -30.8
+     - +4.4
+     - 0
+     - 4
+     - 3,406.7, 61.0% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells

@@ -54,8 +54,9 @@ not signed off.
 
 The design is not signed off. The tile has a whole sign-off run that gave
 SIGNOFF PASS on the project build (not a clean checkout). The top has no
-final database, and `make signoff` (below) has not yet been run from a clean
-checkout.
+final database. `make signoff` (below) has been started from a clean
+checkout, and no run of it has yet reached the top's final stage
+(`runs/2026-12-25-top-route-clean-checkout.rst`).
 
 RTL freeze is declared at commit `054e06b`, the last commit that changed
 `rtl/`. The outline is fixed with it (die 340.740 x 170.370 um, tile
@@ -81,21 +82,23 @@ own checks, each with a run on a bad input that must fail:
 
 Open:
 
-- The top has no final database, GDS or whole sign-off run. On the current
-  tile its global route closes with 0 overflow, setup -5.4 ps at SS and hold
-  -2.6 ps at FF (tile-to-top and LMS sum paths), and its detailed route had
-  not finished (`runs/2026-12-25-top-route-and-region-clocks.rst`). A
-  scratch build on the previous tile routed to one violation in 16 router
-  passes, about 3.5 h on a shared machine: a pin too close to an M6 strap,
-  which the pin stage now avoids. Flat timing and the scan shift simulation
-  have not run on the top's final netlist, and `signoff/pending` lists what
-  fails for that reason.
-- The top's placed timing met its bound once the tile scan nets were kept
-  to the spine (-23.5 ps against about -47 ps; -75.9 ps before), but its
-  global route still misses setup by 10.9 ps on the east tiles' scan inputs
-  (`runs/2026-12-25-top-scan-spine.rst`). The ECO stage on the routed
-  database repairs what detailed routing leaves, and has not yet run on the
-  top.
+- The top has no final database, GDS or whole sign-off run. Its placed
+  timing now meets the bound (-23.5 ps against about -47 ps; -75.9 ps
+  before), and its global route closes with 0 overflow, setup -10.9 ps at
+  SS on the east tiles' scan inputs and hold +4.4 ps at FF
+  (`runs/2026-12-25-top-scan-spine.rst`). In the clean-checkout run its
+  detailed route reached 4 violations (M2 shorts in the spine) after 17
+  passes in 2 h 18 min and then stopped before the rip-up round on an
+  escaped net name, so no routed database was written
+  (`runs/2026-12-25-top-route-clean-checkout.rst`). Flat timing and the
+  scan shift simulation have not run on the top's final netlist, and
+  `signoff/pending` lists what fails for that reason.
+- The ECO stage's route of changed nets does not work on these databases:
+  on the routed tile, two hold buffers took the router from 0 to 255
+  violations, and it stopped twice on DRT-1231 at flip-flops that the
+  repair had not touched. The stage therefore repairs only real setup or
+  hold misses of the routed top, which may then fail
+  (`runs/2026-12-25-top-route-clean-checkout.rst`).
 - The tile's inputs now keep 5 ps of the 20 ps hold margin, so the top must
   give more hold delay at the tile pins. Flat timing of the top with this
   tile has not run, so whether 5 ps covers the difference between the tile
@@ -140,7 +143,7 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make tile-place` | the tile through detailed placement (`build/nlc_tile/3_place.odb`) |
 | `make tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, fill and GDS |
-| `make top-cts`, `top-groute`, `top-route`, `top-final` | the top's clock trees, routing, fill and GDS (detailed route not finished yet) |
+| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the top's clock trees, routing, timing ECO on the routed database, fill and GDS (not yet run to the end) |
 | `make top-place` | the top through detailed placement (`build/nlc_top/3_place.odb`) |
 | `make signoff` | both levels to GDS, `signoff run` at both levels and the own checks (`scripts/signoff.sh`) |
 | `make bumps` | the top's IR feed points (`signoff/nlc_top.bumps.toml`, generated, committed) |
