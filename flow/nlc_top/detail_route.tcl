@@ -8,8 +8,10 @@ set reports $build/reports
 file mkdir $reports
 
 # The router's result depends on its thread count, so the count is fixed
-# here rather than taken from the make command line.
-set_thread_count 8
+# here rather than taken from the make command line. Nothing else runs
+# beside the top's route in make signoff, so it takes 14 of the 15 cores
+# (2 h 18 min on 8).
+set_thread_count 14
 
 # detailed route
 # 16 passes, then one round of rip-up and reroute of 4 passes on the nets
