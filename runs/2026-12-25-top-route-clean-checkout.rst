@@ -30,10 +30,15 @@ Runs
        -30.8 ps), hold +4.4 ps at FF, 0 overflow, the same figures as the
        scratch build of ``top-scan-spine``. Detailed route below; the stage
        then stopped before its rip-up round and wrote no database.
-   * - ``5ce75c2``
+   * - ``5ce75c2``, then ``2342eac``
      - 18:49
-     - Still running at the time of this record. Its tile reroutes
-       because the route rounds' script changed.
+     - The tile routed again, since the route rounds' script changed:
+       6738 978 568 22 1 1 0 violations over its 7 passes, as in the
+       signed-off build, and views with the same content. The top kept
+       its stages through global route. Its route (``2342eac``, 14
+       threads) started at 19:28 and was ended by the stop of the session
+       after 3 passes, with the same counts as on 8 threads in half the
+       time (below).
 
 Detailed route of ``503a2a2``
 -----------------------------
@@ -44,6 +49,10 @@ all (22 min for each of the first two passes):
 .. code-block:: text
 
    16958 4664 4281 882 376 270 161 153 151 99 52 36 32 32 9 8 4
+
+On 14 threads (``2342eac``) the first three passes gave the same counts,
+16958, 4664 and 4281, in 10 min 44 s, 10 min 45 s and 6 min 8 s, against
+22 min 10 s, 22 min 38 s and 11 min 17 s on 8.
 
 The four left were M2 shorts in the spine next to the west end of
 ``u_tile1``:
