@@ -31,7 +31,7 @@ set worst_hold [expr {min($worst_hold, [sta::worst_slack -min])}]
 set_case_analysis 0 [get_ports scan_en]
 if {$worst_setup >= 0 && $worst_hold >= 0} {
   set outcome [format "no ECO: setup %.1f ps and hold %.1f ps on the routed wires" $worst_setup $worst_hold]
-} else {
+} elseif {[catch {
   # cells and connections as routed
   set block [ord::get_db_block]
   set routed [dict create]
@@ -142,6 +142,26 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
     puts "WARNING: the ECO route ends with $violations violations, see $reports/5_3_eco_drc.rpt"
   }
   set outcome "ECO cells [llength $changed], nets [llength $nets], router violations $violations"
+} eco_error]} {
+  # A failed ECO leaves the database half changed. The routed database then
+  # passes through unchanged, with its own parasitics and reports, so that
+  # the final stage and the sign-off still run; the misses that the ECO was
+  # to mend stand in the sign-off's results. The failure is the first line
+  # of the stage summary and a warning in the log.
+  set outcome [format "ECO FAILED (setup %.1f ps, hold %.1f ps on the routed wires): %s; the routed database passes through unchanged" \
+    $worst_setup $worst_hold [lindex [split $eco_error \n] 0]]
+  puts "WARNING: $outcome"
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  file copy -force $build/5_2_route.spef $build/5_3_eco.spef
+  set summary [open $reports/5_3_eco_summary.txt w]
+  puts $summary $outcome
+  set routed_summary [open $reports/5_2_route_summary.txt]
+  puts -nonewline $summary [read $routed_summary]
+  close $routed_summary
+  close $summary
+  file copy -force $reports/5_2_route_timing.txt $reports/5_3_eco_timing.txt
+  file copy -force $reports/5_2_route_electrical.txt $reports/5_3_eco_electrical.txt
+  exit
 }
 puts $outcome
 write_db $build/5_3_eco.odb
