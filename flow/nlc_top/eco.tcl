@@ -6,7 +6,9 @@ set ::clock_tree_built 1
 load_stage 5_2_route.odb
 set reports $build/reports
 file mkdir $reports
-set_thread_count 8
+# As in the detailed route: nothing else runs beside it in make signoff, and
+# each router pass over the whole top takes about 12 min on 8 threads.
+set_thread_count 14
 
 # parasitics of the routed wires
 read_spef -corner slow $build/5_2_route.spef
