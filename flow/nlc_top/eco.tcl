@@ -15,6 +15,25 @@ read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
 write_summary $reports/5_3_before_eco.txt {}
 
+# The routed database, its parasitics and reports pass through unchanged,
+# with the outcome as the first line of the stage summary, and the stage
+# ends there.
+proc pass_routed_through {outcome} {
+  global build reports
+  puts "WARNING: $outcome"
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  file copy -force $build/5_2_route.spef $build/5_3_eco.spef
+  set summary [open $reports/5_3_eco_summary.txt w]
+  puts $summary $outcome
+  set routed_summary [open $reports/5_2_route_summary.txt]
+  puts -nonewline $summary [read $routed_summary]
+  close $routed_summary
+  close $summary
+  file copy -force $reports/5_2_route_timing.txt $reports/5_3_eco_timing.txt
+  file copy -force $reports/5_2_route_electrical.txt $reports/5_3_eco_electrical.txt
+  exit
+}
+
 proc net_terminals {net} {
   set terminals [lmap iterm [$net getITerms] {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
@@ -23,9 +42,15 @@ proc net_terminals {net} {
 }
 
 # The repair runs only where the routed wires miss setup or hold, since
-# every change costs a detailed route, and a route of the changed nets on
-# the routed tile (two hold buffers) grew from 0 to 255 violations and was
-# stopped by DRT-1231 on flip-flops that the repair had not touched.
+# every change costs a detailed route. Its route of the changed nets does
+# not work on these databases: on the routed tile, two hold buffers took
+# the router from 0 to 255 violations before DRT-1231 stopped it on
+# flip-flops that the repair had not touched; on the routed top, 32 resized
+# cells and 11 hold buffers stopped it twice on DRT-1231 at scan enable
+# pins, and the third attempt stood at 844 violations after 8 passes,
+# against 18 on the routed database. So make signoff passes the routed
+# database through and the misses stand in the sign-off's results; the
+# repair and its route run only with ECO_REPAIR=1 in the environment.
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 unset_case_analysis [get_ports scan_en]
@@ -33,6 +58,9 @@ set worst_hold [expr {min($worst_hold, [sta::worst_slack -min])}]
 set_case_analysis 0 [get_ports scan_en]
 if {$worst_setup >= 0 && $worst_hold >= 0} {
   set outcome [format "no ECO: setup %.1f ps and hold %.1f ps on the routed wires" $worst_setup $worst_hold]
+} elseif {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1")} {
+  pass_routed_through [format "ECO NOT APPLIED (setup %.1f ps, hold %.1f ps on the routed wires): the route of changed nets does not work on these databases; the routed database passes through unchanged" \
+    $worst_setup $worst_hold]
 } elseif {[catch {
   # cells and connections as routed
   set block [ord::get_db_block]
@@ -145,25 +173,11 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
   }
   set outcome "ECO cells [llength $changed], nets [llength $nets], router violations $violations"
 } eco_error]} {
-  # A failed ECO leaves the database half changed. The routed database then
-  # passes through unchanged, with its own parasitics and reports, so that
-  # the final stage and the sign-off still run; the misses that the ECO was
-  # to mend stand in the sign-off's results. The failure is the first line
-  # of the stage summary and a warning in the log.
-  set outcome [format "ECO FAILED (setup %.1f ps, hold %.1f ps on the routed wires): %s; the routed database passes through unchanged" \
+  # A failed ECO leaves the database half changed, so the routed one passes
+  # through, and the misses that the ECO was to mend stand in the sign-off's
+  # results.
+  pass_routed_through [format "ECO FAILED (setup %.1f ps, hold %.1f ps on the routed wires): %s; the routed database passes through unchanged" \
     $worst_setup $worst_hold [lindex [split $eco_error \n] 0]]
-  puts "WARNING: $outcome"
-  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-  file copy -force $build/5_2_route.spef $build/5_3_eco.spef
-  set summary [open $reports/5_3_eco_summary.txt w]
-  puts $summary $outcome
-  set routed_summary [open $reports/5_2_route_summary.txt]
-  puts -nonewline $summary [read $routed_summary]
-  close $routed_summary
-  close $summary
-  file copy -force $reports/5_2_route_timing.txt $reports/5_3_eco_timing.txt
-  file copy -force $reports/5_2_route_electrical.txt $reports/5_3_eco_electrical.txt
-  exit
 }
 puts $outcome
 write_db $build/5_3_eco.odb
