@@ -36,16 +36,23 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst 
 write_verilog -remove_cells $physical_only $build/6_final.v
 
 # GDS
-# KLayout finds the LEFs relative to the DEF, so the technology file is
-# written next to it. The kit ships no layout for either SRAM, so their
-# cells stay empty, which the merge allows by name. The tile's layout comes
-# from its own finished stage.
+# KLayout finds the LEFs relative to the DEF, and it also reads every LEF
+# that lies beside the DEF. The top's folder holds the tile's routing LEF
+# that load.tcl writes, a second nlc_tile macro ("Duplicate MACRO name"),
+# so the stream reads a copy of the DEF in a folder of its own, with the
+# technology file next to it. The kit ships no layout for either SRAM, so
+# their cells stay empty, which the merge allows by name. The tile's layout
+# comes from its own finished stage.
+set stream_dir $build/stream
+file delete -force $stream_dir
+file mkdir $stream_dir
+file copy $build/6_final.def $stream_dir/6_final.def
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt \
-  --output $build/klayout.lyt \
+  --output $stream_dir/klayout.lyt \
   --lef-files $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram7_64x256.lef $tile_views/nlc_tile.lef \
-  --reference-dir $build
+  --reference-dir $stream_dir
 set tile_gds $::env(TILE_GDS)
 if {![file exists $tile_gds]} {
   error "no tile layout at $tile_gds"
@@ -53,11 +60,11 @@ if {![file exists $tile_gds]} {
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz \
   -rd design_name=nlc_top \
-  -rd in_def=$build/6_final.def \
+  -rd in_def=$stream_dir/6_final.def \
   -rd "in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds $tile_gds" \
   -rd seal_file= \
   -rd out_file=$build/6_final.gds \
-  -rd tech_file=$build/klayout.lyt \
+  -rd tech_file=$stream_dir/klayout.lyt \
   -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 write_db $build/6_final.odb
