@@ -23,6 +23,10 @@ proc pass_routed_through {outcome} {
   puts "WARNING: $outcome"
   file copy -force $build/5_2_route.odb $build/5_3_eco.odb
   file copy -force $build/5_2_route.spef $build/5_3_eco.spef
+  # file copy keeps the source's date, which make would take for a stage
+  # older than its inputs and run again at every call
+  file mtime $build/5_3_eco.spef [clock seconds]
+  file mtime $build/5_3_eco.odb [clock seconds]
   set summary [open $reports/5_3_eco_summary.txt w]
   puts $summary $outcome
   set routed_summary [open $reports/5_2_route_summary.txt]
