@@ -34,13 +34,14 @@ if step tile-final make tile-final BUILD=$BUILD THREADS=$THREADS \
   # sign-off command at both levels
   # The command refuses a folder with files that it did not write, such as
   # those of a run that was stopped, so each level starts from an empty one.
-  # Of the 15 cores the top takes 11: the design-rule check runs the deck
-  # window by window, one core each, and the top has ten times the tile's
-  # area (the tile: 36 windows of 80 to 510 s). The tile takes 3, and the
-  # own checks below run one at a time.
+  # The top's check of its levels needs the tile's own run to have passed on
+  # the same GDS, so the tile runs first, beside the own checks, and the top
+  # after it on 14 cores: the design-rule check runs one window a core. Both
+  # write their figures to runs/signoff.csv (--record), which the record
+  # check reads; the file that a release run writes is committed.
   rm -rf "$BUILD/signoff/nlc_tile" "$BUILD/signoff/nlc_top"
-  step signoff-tile signoff run signoff/nlc_tile.toml -j 3 --out $BUILD/signoff/nlc_tile &
-  step signoff-top signoff run signoff/nlc_top.toml -j 11 --out $BUILD/signoff/nlc_top &
+  (step signoff-tile signoff run signoff/nlc_tile.toml -j 11 --record --out $BUILD/signoff/nlc_tile
+   step signoff-top signoff run signoff/nlc_top.toml -j 14 --record --out $BUILD/signoff/nlc_top) &
 
   # own checks
   step flat-timing make flat-timing BUILD=$BUILD
