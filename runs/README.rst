@@ -4,8 +4,8 @@ Runs
 Each run that decided something has a record beside this table. Timing is
 at SS with 5% OCV and the specification's uncertainties, from the flow's own
 reports (ideal clocks before the tree, propagated after it, placement or
-global-route parasitics). Hold is the worst of SS and FF. None of these runs
-is a sign-off run.
+global-route parasitics). Hold is the worst of SS and FF. Where a run includes a sign-off run, the
+figures here are still the flow's, and its record gives the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +217,15 @@ is a sign-off run.
      - 0
      - 4
      - 3,406.7, 61.0% utilization
+   * - release-to-gds
+     - top, clean checkout of ``d34c17a``
+     - routed, GDS, whole sign-off run at both levels
+     - -65.6 (-80.3 in sign-off)
+     - -1,126.0
+     - -7.3
+     - 0
+     - 18
+     - 3,406.7, 61.0% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -224,4 +233,5 @@ blue, pass-through regions green) and ``nlc_tile_cts.png`` (the tile after
 its clock tree), ``nlc_tile_final.png`` (the routed tile of
 ``tile-hold-buffer-cells``), ``nlc_top_groute.png`` (the top after global
 route), ``nlc_top_spine_groute.png`` (the top after global route with the
-clone and clock pin changes).
+clone and clock pin changes), ``nlc_top_final.png`` (the final top of
+``release-to-gds``).

@@ -19,15 +19,16 @@ timing of every action) and *Boylebrook-NLC design review*
 
 ## Targets and results
 
-Figures are from the commit that adds this table. The tile's come from a
-whole `signoff run signoff/nlc_tile.toml` on the tile that `make tile-final`
-routed with the flow of commit `be1fda6` (project build, not a clean
-checkout), which gave "SIGNOFF PASS nlc_tile: 27 passed"
-(`runs/2026-12-25-tile-hold-buffer-cells.rst`). The top's come from the
-flow's reports of the project build on that tile, and the bench figures
-from `signoff run --only lock,design,bench,coverage,mutants` at both levels.
-The top has no final database and no whole sign-off run, so the design is
-not signed off.
+Figures are from the commit that adds this table. Both levels come from
+one `make signoff` of a clean checkout (commit `d34c17a`), which took them
+to GDS and ran `signoff run` whole at each level and the own checks below
+(`runs/2026-12-25-release-to-gds.rst`). It gave "SIGNOFF PASS nlc_tile: 26
+passed" and "SIGNOFF FAIL nlc_top". Run again on the same layout with the
+tile's sign-off first and the top's configuration of `db2c5ff`, it gave
+"SIGNOFF PASS nlc_tile: 25 passed" and "SIGNOFF OPEN nlc_top (not signed
+off): 21 passed; open: macros, routing, ir, lvs, slack, clocks,
+electrical", so the design is not signed off. The bench figures come from
+the same runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,24 +40,26 @@ not signed off.
 | Tile cells | planned 26,000 | 25,400 (NUM_TERMS 4) | tile synthesis |
 | Top's own cells | estimated 13,000 | 19,836 | top synthesis |
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um | outline, fixed at RTL freeze (`054e06b`) |
-| Tile utilization | 60% | 60.2% placed, 65.6% routed | floorplan check, `make check-utilization-tile` |
-| Top utilization of placeable area | 52% | 51.6% at floorplan, 55.7% placed | floorplan check |
+| Tile utilization | 60% | 60.2% placed, 65.6% final (ceiling 72%) | floorplan check, `make check-utilization` |
+| Top utilization of placeable area | 52% | 51.6% at floorplan, 59.9% final (ceiling 62.4%) | floorplan check, `make check-utilization` |
 | Placed setup at SS, ideal clocks | no worse than about -47 ps | tile +6.9 ps, top -23.5 ps | flow placement reports (`make tile-place`; top: scratch build of `ff1cef3`, `runs/2026-12-25-top-scan-spine.rst`) |
-| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -10.9 ps at global route | tile: whole `signoff run`; top: flow report of the scratch build of `ff1cef3` (`runs/2026-12-25-top-scan-spine.rst`) |
-| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +4.4 ps at global route | tile: whole `signoff run`; top: flow report of the scratch build of `ff1cef3` (`runs/2026-12-25-top-scan-spine.rst`) |
-| Data path register loads, tile | at most 16 | 16 | `make check-loads` on the routed tile |
-| SLVT share | at most 28% a level | 0% | Vt check |
-| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW), top not run | tile: whole `signoff run` |
-| Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most | floorplan check |
+| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -80.3 ps func (east tiles' scan inputs), +3,772 ps shift; flat -179.4 ps | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top -7.3 ps in both modes (7 endpoints); flat -8.0 ps, +13.5 ps at paths that end in the tiles | whole `signoff run` at each level; `make flat-timing` |
+| Data path register loads, tile | at most 16 | 16 | `make check-loads` on the final tile |
+| SLVT share | at most 28% a level | 0% at both levels | `make check-vt` on the final databases |
+| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 60.6% VDD, 53.5% VSS (232.0 mW) | whole `signoff run` at each level |
+| Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | floorplan check, `make scan-shift` |
 
 
 ## Status
 
-The design is not signed off. The tile has a whole sign-off run that gave
-SIGNOFF PASS on the project build (not a clean checkout). The top has no
-final database. `make signoff` (below) has been started from a clean
-checkout, and no run of it has yet reached the top's final stage
-(`runs/2026-12-25-top-route-clean-checkout.rst`).
+The design is not signed off. `make signoff` (below) has run once from a
+clean checkout (`d34c17a`, then `0ffb546` with the configuration of
+`db2c5ff` for the sign-off): both levels reached GDS, the tile's whole
+sign-off run gave SIGNOFF PASS, and the top's gave SIGNOFF OPEN, with every
+miss listed with its figure and cause in `signoff/pending`. Flat timing
+fails (setup -179.4 ps at SS, hold -8.0 ps at FF)
+(`runs/2026-12-25-release-to-gds.rst`).
 
 RTL freeze is declared at commit `054e06b`, the last commit that changed
 `rtl/`. The outline is fixed with it (die 340.740 x 170.370 um, tile
@@ -66,9 +69,9 @@ finding or a failing test.
 
 Closed so far: the specification, the review table, the reference model and
 its vectors, the RTL at full size, the testbench with twelve runs, coverage
-and mutants in CI, the constraints of both levels and modes, the tile flow to
-GDS with its sign-off run, the top flow through global route, the IR feed points of the top, and these
-own checks, each with a run on a bad input that must fail:
+and mutants in CI, the constraints of both levels and modes, both flows to GDS
+from a clean checkout, the tile's sign-off, the IR feed points of the top,
+and these own checks, each with a run on a bad input that must fail:
 
 | Check | Target | Negative run |
 |---|---|---|
@@ -82,33 +85,34 @@ own checks, each with a run on a bad input that must fail:
 
 Open:
 
-- The top has no final database, GDS or whole sign-off run. Its placed
-  timing now meets the bound (-23.5 ps against about -47 ps; -75.9 ps
-  before), and its global route closes with 0 overflow, setup -10.9 ps at
-  SS on the east tiles' scan inputs and hold +4.4 ps at FF
-  (`runs/2026-12-25-top-scan-spine.rst`). In the clean-checkout run its
-  detailed route reached 4 violations (M2 shorts in the spine) after 17
-  passes in 2 h 18 min and then stopped before the rip-up round on an
-  escaped net name, so no routed database was written
-  (`runs/2026-12-25-top-route-clean-checkout.rst`). Flat timing and the
-  scan shift simulation have not run on the top's final netlist, and
-  `signoff/pending` lists what fails for that reason.
-- The ECO stage's route of changed nets does not work on these databases:
-  on the routed tile, two hold buffers took the router from 0 to 255
-  violations, and it stopped twice on DRT-1231 at flip-flops that the
-  repair had not touched. The stage therefore repairs only real setup or
-  hold misses of the routed top, which may then fail
-  (`runs/2026-12-25-top-route-clean-checkout.rst`).
-- The tile's inputs now keep 5 ps of the 20 ps hold margin, so the top must
-  give more hold delay at the tile pins. Flat timing of the top with this
-  tile has not run, so whether 5 ps covers the difference between the tile
-  alone and the tile in the top is not known
-  (`runs/2026-12-25-tile-hold-buffer-cells.rst`).
-- The detailed route at both levels stops after a fixed number of passes
-  (30 for the tile, 16 for the top) and one short round of rip-up and
-  reroute, and the later stages go on with what is left. The count stands
-  in the stage summary and the router's report, and the sign-off run's DRC
-  and LVS judge the layout.
+- The top's sign-off misses (`signoff/pending`). Setup on the east tiles'
+  scan paths (-80.3 ps at SS; -179.4 ps flat): the setup repair of the
+  clock-tree and global-route stages removed 14 of the spine's repeaters,
+  which looked faster under estimated parasitics, and left up to 303 um of
+  wire before a tile pin. Hold -7.3 ps at FF after routing (+4.4 ps at
+  global route). 101 pins over the slew limit on high-fanout nets of the
+  spine. 18 router violations in one spot of the spine at x = 108 um. Port
+  skew of core_clk 54.1 ps against 47.05 ps. Static IR drop 60.6% in the
+  head at the die's west edge. The routing copy of the tile abstract,
+  whose M5 obstruction differs from the delivered one. (The run's 3,186
+  clock-domain crossings, 5 constant outputs and 17 unread inputs are
+  answered in the configuration: the two clocks are related, as the plan
+  times them, and the bits are those that the interface leaves constant or
+  unused.)
+- The top's design-rule check ran on 126 of the die's 630 windows, as the
+  command draws them; the other windows were not checked.
+- The ECO stage passes the routed database through: its route of changed
+  nets does not work on these databases. On the routed top, 32 resized
+  cells and 11 hold buffers stopped the router twice on DRT-1231 at scan
+  enable pins, and the third attempt stood at 844 violations after 8
+  passes, against 18 before; on the routed tile, two hold buffers took it
+  from 0 to 255. `ECO_REPAIR=1 make top-eco` still runs the repair and its
+  route (`runs/2026-12-25-release-to-gds.rst`).
+- The detailed route stops after a fixed number of passes (30 for the tile,
+  16 for the top) and one short round of rip-up and reroute. On the top
+  the round made it worse (4 violations before, 18 after), and the stage
+  keeps the round's result; the count stands in the stage summary and the
+  router's report, and the sign-off's routing, DRC and LVS judge it.
 - Under another draw of mutants (`--seed 2`) the tile's control mutants reach
   15 of 20 (bar 14). The gating run adapts through valid gaps before its last
   read-back, which catches an accumulator that adds on invalid words. The five
@@ -143,9 +147,9 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make tile-place` | the tile through detailed placement (`build/nlc_tile/3_place.odb`) |
 | `make tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, fill and GDS |
-| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the top's clock trees, routing, timing ECO on the routed database, fill and GDS (not yet run to the end) |
+| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the top's clock trees, routing, timing ECO on the routed database (passes the database through unless `ECO_REPAIR=1` is set), fill and GDS |
 | `make top-place` | the top through detailed placement (`build/nlc_top/3_place.odb`) |
-| `make signoff` | both levels to GDS, `signoff run` at both levels and the own checks (`scripts/signoff.sh`) |
+| `make signoff` | both levels to GDS, `signoff run --record` at the tile and then the top, and the own checks (`scripts/signoff.sh`); it writes `runs/signoff.csv` |
 | `make bumps` | the top's IR feed points (`signoff/nlc_top.bumps.toml`, generated, committed) |
 
 `build/` holds every result and may be a link to a cache folder. A stage is
