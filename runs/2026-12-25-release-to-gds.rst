@@ -56,6 +56,23 @@ same content) at each of the own checks' make calls. The final stage was
 not redone, since its database stayed newer than the copy, so the sign-off
 read one set of files. ``c34ed93`` dates the copy.
 
+Global route
+------------
+
+Kept from the run of ``503a2a2`` (same content): 0 overflow on every
+layer. No congestion picture was made of this run.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              301712         99332           32.92%             0 /  0 /  0
+   M3              383810        131800           34.34%             0 /  0 /  0
+   M4              285096         88884           31.18%             0 /  0 /  0
+   M5              324874         91087           28.04%             0 /  0 /  0
+   M6             1377784        315775           22.92%             0 /  0 /  0
+   M7             1402458        134114            9.56%             0 /  0 /  0
+   Total          4075734        860992           21.12%             0 /  0 /  0
+
 Detailed route
 --------------
 
