@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze: 69.606 x 79.920 um, from 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5562.0
+max = 5563.0

@@ -127,3 +127,10 @@ min = 8.5
 figure = "bench_latency_cycles"
 min = 16
 max = 16
+
+# outline fixed at RTL freeze: 340.740 x 170.370 um (2:1), from 52% starting
+# utilization of the top's placeable area
+[[goal]]
+figure = "die_area_um2"
+min = 58051.0
+max = 58052.0
