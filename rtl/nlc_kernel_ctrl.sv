@@ -27,7 +27,7 @@ module nlc_kernel_ctrl
   output logic [NUM_TERMS-1:0]                 set_enable,
   output logic [MAX_TERMS-1:0]                 working_enable,
   input  logic                                 lms_pending,
-  input  logic                                 lms_boundary,
+  input  logic                                 lms_epoch_last,
   input  logic                                 lms_commit,
   input  logic [MAX_TERMS*COEF_FULL_BITS-1:0]  lms_coef,
   output logic                                 set_change_busy,
@@ -86,7 +86,10 @@ module nlc_kernel_ctrl
   logic command_loaded;
   logic command_refused;
 
-  assign start_allowed = (state == IDLE) && !lms_pending && !lms_boundary;
+  // The LMS boundary is epoch_last gated by set_change_busy, which is low in
+  // every cycle the state is IDLE. The start test takes epoch_last alone, so
+  // the path from set_change_busy does not leave the controller.
+  assign start_allowed = (state == IDLE) && !lms_pending && !lms_epoch_last;
   assign start_load = start_allowed && !loaded;
   assign start_switch = start_allowed && loaded && (gain != loaded_index);
 

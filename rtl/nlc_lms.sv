@@ -17,7 +17,7 @@ module nlc_lms
   input  logic [MAX_TERMS*COEF_FULL_BITS-1:0]  working_coef,
   input  logic [MAX_TERMS-1:0]                 working_enable,
   output logic                                 lms_pending,
-  output logic                                 lms_boundary,
+  output logic                                 lms_epoch_last,
   output logic                                 lms_commit,
   output logic [MAX_TERMS*COEF_FULL_BITS-1:0]  lms_coef,
   output logic                                 lms_epoch,
@@ -52,7 +52,10 @@ module nlc_lms
     end
   end
 
+  logic lms_boundary;
+
   assign lms_boundary = epoch_last && !set_change_busy;
+  assign lms_epoch_last = epoch_last;
 
   // readout sequence
   logic [3:0] readout_step;

@@ -135,7 +135,7 @@ module nlc_top
   logic [NUM_TERMS-1:0]                     set_enable;
   logic [MAX_TERMS-1:0]                     working_enable;
   logic                                     lms_pending;
-  logic                                     lms_boundary;
+  logic                                     lms_epoch_last;
   logic                                     lms_commit;
   logic [MAX_TERMS*COEF_FULL_BITS-1:0]      lms_coef;
   logic                                     set_change_busy;
@@ -161,7 +161,7 @@ module nlc_top
     .set_enable       (set_enable),
     .working_enable   (working_enable),
     .lms_pending      (lms_pending),
-    .lms_boundary     (lms_boundary),
+    .lms_epoch_last   (lms_epoch_last),
     .lms_commit       (lms_commit),
     .lms_coef         (lms_coef),
     .set_change_busy  (set_change_busy),
@@ -184,7 +184,7 @@ module nlc_top
     .working_coef    (working_coef),
     .working_enable  (working_enable),
     .lms_pending     (lms_pending),
-    .lms_boundary    (lms_boundary),
+    .lms_epoch_last  (lms_epoch_last),
     .lms_commit      (lms_commit),
     .lms_coef        (lms_coef),
     .lms_epoch       (lms_epoch),
