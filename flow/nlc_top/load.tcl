@@ -26,51 +26,33 @@ proc read_kit_lefs {} {
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
   read_lef $platform/lef/fakeram7_64x256.lef
-  read_lef [tile_routing_lef $tile_views/nlc_tile.lef $build/nlc_tile_routing.lef]
+  read_lef $tile_views/nlc_tile.lef
+  tile_abstract_extent $tile_views/nlc_tile.lef
 }
 
-# The global router halves the capacity of M6 wherever a macro's own
-# obstruction covers M5, since the default M6-M7 via is wider than 0.8 of the
-# M6 pitch along the track. Over the tiles M6 is the only east-west layer,
-# and the buses from the head to the east tiles need its whole capacity. The
-# top therefore reads a copy of the tile's abstract whose M5 obstruction
-# keeps only the band along the pin edge, and the floorplan blocks the rest
-# of M5 over each tile by a routing obstruction of its own (block_tile_m5).
-# M5 stays closed over the whole tile either way; the delivered abstract is
-# not changed. The band's height in um from the pin edge:
-set tile_m5_band 1.0
-
-proc tile_routing_lef {source target} {
+# The tile's abstract obstructs M5 only in a band along its pin edge, and
+# the top must close M5 over the rest of each tile (block_tile_m5). The
+# band's top and the tile's obstructed extent (its M4 obstruction) come from
+# the abstract.
+proc tile_abstract_extent {lef} {
   global tile_m5_band tile_m5_obstruction
-  set file [open $source]
+  set file [open $lef]
   set text [read $file]
   close $file
-  set obs_start [string first "\n  OBS\n" $text]
-  if {$obs_start < 0} {
-    error "$source: the tile abstract has no OBS section"
+  set obs [string range $text [string first "\n  OBS\n" $text] end]
+  if {![regexp {LAYER M4 ;\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+;} $obs all x0 y0 x1 y1]} {
+    error "$lef: the tile abstract has no M4 obstruction"
   }
-  set obs [string range $text $obs_start end]
-  set pattern {LAYER M5 ;\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+;}
-  set matches [regexp -all -inline -indices $pattern $obs]
-  if {[llength $matches] != 5} {
-    error "$source: expected one M5 obstruction rectangle, found [expr {[llength $matches] / 5}]"
+  if {![regexp {LAYER M5 ;\s+RECT\s+\S+\s+(\S+)\s+\S+\s+(\S+)\s+;} $obs all band_low band_high]
+      || $band_low != $y0} {
+    error "$lef: the tile abstract has no M5 band along its pin edge"
   }
-  lassign [regexp -inline $pattern $obs] all x0 y0 x1 y1
-  if {$y0 != 0} {
-    error "$source: the M5 obstruction does not start at the pin edge (y $y0)"
-  }
+  set tile_m5_band [expr {$band_high - $band_low}]
   set tile_m5_obstruction [list $x0 $y0 $x1 $y1]
-  lassign [lindex $matches 0] first last
-  set band "LAYER M5 ;\n     RECT  $x0 $y0 $x1 [format %.3f [expr {$y0 + $tile_m5_band}]] ;"
-  set obs [string replace $obs $first $last $band]
-  set file [open $target w]
-  puts -nonewline $file "[string range $text 0 [expr {$obs_start - 1}]]$obs"
-  close $file
-  return $target
 }
 
-# Block M5 over each tile above the pin band, where the routing copy of the
-# abstract leaves it open. The rectangle is the abstract's own, in the tile's
+# Block M5 over each tile above the pin band, where the abstract leaves it
+# open. The rectangle is the abstract's own, in the tile's
 # placement orientation (R0 or MX).
 proc block_tile_m5 {} {
   global tile_m5_band tile_m5_obstruction
