@@ -29,6 +29,53 @@ foreach inst [$block getInsts] {
 set spine_end [list [expr {[tcl::mathfunc::min {*}$spine_west] / double($dbu) - 3.0}] \
   [expr {([tcl::mathfunc::min {*}$spine_low] + [tcl::mathfunc::max {*}$spine_high]) / 2.0 / $dbu}]]
 
+# keep-out under the spine's M5 straps
+# The straps' via stacks close M3 over every rail that they cross, so a cell
+# under a strap gets its pins out on M2 only. In the last run the repairs
+# packed a bin under one strap pair at x 108 um from 0.40 to 0.95 of its
+# sites (28 pins per um2), and the router left 18 shorts there. The strips
+# reach two sites past the strap on each side and step around the locked
+# taps below the straps.
+set spine_bottom [tcl::mathfunc::min {*}$spine_low]
+set spine_top [tcl::mathfunc::max {*}$spine_high]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {LOCKED FIRM COVER} && ![[$inst getMaster] isBlock]} {
+    lappend locked [$inst getBBox]
+  }
+}
+set site [expr {round(0.054 * $dbu)}]
+set strips 0
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      if {[$wire yMin] < $spine_bottom || [$wire yMax] > $spine_top} continue
+      set x0 [expr {[$wire xMin] - 2 * $site}]
+      set x1 [expr {[$wire xMax] + 2 * $site}]
+      set cuts {}
+      foreach box $locked {
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= [$wire yMin] || [$box yMin] >= [$wire yMax]} continue
+        lappend cuts [list [$box yMin] [$box yMax]]
+      }
+      set y [$wire yMin]
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut low high
+        if {$low > $y} {
+          odb::dbBlockage_create $block $x0 $y $x1 $low
+          incr strips
+        }
+        set y [expr {max($y, $high)}]
+      }
+      if {$y < [$wire yMax]} {
+        odb::dbBlockage_create $block $x0 $y $x1 [$wire yMax]
+        incr strips
+      }
+    }
+  }
+}
+puts "Keep-outs under the spine's M5 straps: $strips"
+
 proc single_buffer {inst} {
   set master [$inst getMaster]
   return [expr {[$master getType] eq "CORE" && [string match BUF* [$master getName]]}]
@@ -135,11 +182,28 @@ foreach load $spine_loads name $spine_names iterm $spine_pins {
   }
 }
 puts "Scan nets of the tiles: [llength $stray] buffers taken off, [llength $spine_names] buffered at the spine's west end, $repeaters repeaters"
+
+# The later setup repairs judge these nets on estimated parasitics, under
+# which a longer unbuffered wire can look faster, and the last run's repairs
+# at the tree and global route took 14 of the repeaters off, leaving 150 to
+# 303 um of wire ahead of 9 tile pins. The spine's buffers are therefore
+# kept as placed: they can move in legalization but are never removed or
+# resized. global_connect skips a cell once it is marked, so their supply
+# pins are connected first.
+global_connect
+set spine_buffers [get_cells spine_*]
+set_dont_touch $spine_buffers
+puts "Spine buffers kept from repair: [llength $spine_buffers]"
 estimate_parasitics -placement
 
 # electrical repair
 # repair_design leaves a net under case analysis alone, so the functional
 # case analysis on scan_en is lifted while the enable gets its buffer tree.
+# Nets of up to 75 loads spread over 60 to 130 um of the spine (the input
+# shift enable, scan enable leaves) reached 350 to 423 ps of slew at their far
+# loads once routed, 1.7 to 1.8 times the estimate, so a fanout limit of 48
+# splits them into trees by placement before the slew repair.
+set_max_fanout 48 [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -9,7 +9,7 @@ file mkdir $reports
 # global route
 # The tiles block M1 to M5, so over them only M6 runs east-west and M7
 # north-south. M6 and M7 keep their whole capacity, since most of the spine's
-# buses have to leave it for M6 over the tiles (see tile_routing_lef).
+# buses have to leave it for M6 over the tiles (see tile_abstract_extent).
 set_global_routing_layer_adjustment M2-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.0
 pin_access
@@ -42,11 +42,13 @@ report_worst_slack -min >> $reports/5_1_before_repair.txt
 report_tns >> $reports/5_1_before_repair.txt
 
 # The long spine nets are rerouted with detours once the repair buffers are
-# legalized, so their slew comes out higher than repair_design estimated.
-# It therefore repairs with a margin of 20% on the slew limit.
+# legalized, so their slew comes out higher than repair_design estimated. In
+# the last run the routed slew of the broadcast buses to the tiles was 1.18
+# (median) to 1.44 times the global-route estimate, and a margin of 20% on the
+# slew limit left 101 pins over it. A margin of 35% covers a ratio of 1.5.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20
+repair_design -slew_margin 35
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 join_region_drivers
@@ -64,12 +66,16 @@ global_route -end_incremental \
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20
+repair_design -slew_margin 35
 set_case_analysis 0 [get_ports scan_en]
+# Hold margin: the last clean-checkout run repaired with 5 ps and read
+# +4.4 ps at FF here, then -7.3 ps on the routed database, a loss of 11.7 ps
+# between global route and extraction. 15 ps keeps about 3 ps after such a
+# loss.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use [get_lib_cells */HB*]
 join_region_drivers
