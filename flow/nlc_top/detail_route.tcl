@@ -5,42 +5,54 @@ define_scenes
 set ::clock_tree_built 1
 load_stage 5_1_groute.odb
 set reports $build/reports
+set report $reports/5_2_route_drc.rpt
 file mkdir $reports
 
 # The router's result depends on its thread count, so the count is fixed
-# here rather than taken from the make command line. Nothing else runs
-# beside the top's route in make signoff, so it takes 14 of the 15 cores
-# (2 h 18 min on 8).
-set_thread_count 14
+# here rather than taken from the make command line. The last runs took
+# 2 h 18 min on 8 threads and 2 h 13 min on 14, so 10 leave cores for the
+# rest of make signoff at little cost.
+set_thread_count 10
 
-# detailed route
-# 16 passes, then one round of rip-up and reroute of 4 passes on the nets
-# that the violations name (flow/scripts/route_rounds.tcl). A pass of the
-# top takes 5 to 20 min, so the round is short. A report every four passes
-# (5_2_route_drc.rpt-N.rpt) shows where the violations stay.
-set violations [route_rounds::route $reports/5_2_route_drc.rpt $build/logs/5_2_route_maze.log 16 4 1]
+# 16 passes; a report every four passes (5_2_route_drc.rpt-N.rpt) shows
+# where the violations stay
+set violations [route_rounds::route $report $build/logs/5_2_route_maze.log 16 4 0]
 if {![design_is_routed]} {
   error "detailed route left nets unrouted"
 }
+puts "detailed route: $violations violations after the router's passes"
 
-# Violations that the router leaves are not a pass: the stage goes on so
-# that the later stages and the sign-off run, and their count stands in the
-# stage summary, in the log and in the report.
-if {$violations > 0} {
-  puts "WARNING: detailed route ends with $violations violations, see $reports/5_2_route_drc.rpt"
+# The database is written ahead of any extraction, which drops the router's
+# patches. Extraction and the reports follow in route_reports.tcl.
+write_db $build/5_2_route_passes.odb
+file copy -force $report $reports/5_2_route_drc_passes.rpt
+if {$violations == 0} {
+  file rename -force $build/5_2_route_passes.odb $build/5_2_route.odb
+  exit
 }
 
-# The database is written ahead of extraction, which drops the router's
-# patches.
-write_db $build/5_2_route.odb
+# rip-up round
+# The round takes the wires off every signal net that the report names and
+# routes 4 passes. The last top route went from 4 violations to 18 in such a
+# round, so its result is kept only when it has fewer. It runs in this
+# session because a new one fails pin access on routed scan enable pins
+# (DRT-1231), and the database that is kept is the one that the reports read.
+set nets [route_rounds::report_nets $report]
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "rip-up round: wires taken off [llength $nets] named signal nets"
+detailed_route -output_drc $reports/5_2_route_drc_round.rpt -droute_end_iter 4 -verbose 1
+set round [detailed_route_num_drvs]
 
-# reports on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_route.spef
-read_spef -corner slow $build/5_2_route.spef
-read_spef -corner fast $build/5_2_route.spef
-
-write_summary $reports/5_2_route_summary.txt [list "router violations $violations"]
-report_checks -path_delay min_max -group_path_count 5 -format full_clock -digits 1 > $reports/5_2_route_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_route_electrical.txt
+if {$round < $violations && [design_is_routed]} {
+  write_db $build/5_2_route.odb
+  file copy -force $reports/5_2_route_drc_round.rpt $report
+  puts "rip-up round: $round violations left, its result is kept"
+} else {
+  file rename -force $build/5_2_route_passes.odb $build/5_2_route.odb
+  file copy -force $reports/5_2_route_drc_passes.rpt $report
+  puts "rip-up round: $round violations left, its input ($violations) is kept"
+}
