@@ -24,6 +24,7 @@ include flow/scripts/route_rounds.mk
 include scripts/checks.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/flat_timing/flat.mk
+-include scripts/handoff.mk
 
 # bench vectors from the reference model (generated files, committed)
 .PHONY: vectors bench ci signoff bumps

@@ -24,39 +24,45 @@ step() {
 
 # layout
 # The tile's views are written in a make run of their own, once its final
-# database exists, because make picks the views' source when it starts.
-# When a layout step fails, nothing after it runs, since each check would
-# start the layout again through make. They then stand as NOT RUN.
+# database exists, because make picks the views' source when it starts. The
+# tile's sign-off then runs on 4 cores beside the top's layout, which it does
+# not read. When a layout step fails, nothing after it runs, since each check
+# would start the layout again through make. They then stand as NOT RUN.
+# The command refuses a folder with files that it did not write, such as
+# those of a run that was stopped, so each level starts from an empty one.
+# Both levels write their figures to runs/signoff.csv (--record), which the
+# record check reads; the file that a release run writes is committed.
+rm -rf "$BUILD/signoff/nlc_tile" "$BUILD/signoff/nlc_top"
 if step tile-final make tile-final BUILD=$BUILD THREADS=$THREADS \
-  && step tile-views make tile-views BUILD=$BUILD \
-  && step top-final make top-final BUILD=$BUILD THREADS=$THREADS; then
+  && step tile-views make tile-views BUILD=$BUILD; then
+  step signoff-tile signoff run signoff/nlc_tile.toml -j 4 --record --out $BUILD/signoff/nlc_tile &
+  tile_signoff=$!
 
-  # sign-off command at both levels
-  # The command refuses a folder with files that it did not write, such as
-  # those of a run that was stopped, so each level starts from an empty one.
-  # The top's check of its levels needs the tile's own run to have passed on
-  # the same GDS, so the tile runs first, beside the own checks, and the top
-  # after it on 14 cores: the design-rule check runs one window a core. Both
-  # write their figures to runs/signoff.csv (--record), which the record
-  # check reads; the file that a release run writes is committed.
-  rm -rf "$BUILD/signoff/nlc_tile" "$BUILD/signoff/nlc_top"
-  (step signoff-tile signoff run signoff/nlc_tile.toml -j 11 --record --out $BUILD/signoff/nlc_tile
-   step signoff-top signoff run signoff/nlc_top.toml -j 14 --record --out $BUILD/signoff/nlc_top) &
+  if step top-final make top-final BUILD=$BUILD THREADS=$THREADS; then
+    # The top's check of its levels needs the tile's own run to have passed
+    # on the same GDS, so the top waits for it. It takes 14 cores, since the
+    # design-rule check runs one window a core.
+    wait $tile_signoff
+    step signoff-top signoff run signoff/nlc_top.toml -j 14 --record --out $BUILD/signoff/nlc_top &
 
-  # own checks
-  step flat-timing make flat-timing BUILD=$BUILD
-  step scan-shift make scan-shift BUILD=$BUILD
-  step xcheck make xcheck BUILD=$BUILD
-  step check-vt make check-vt BUILD=$BUILD
-  step check-loads make check-loads BUILD=$BUILD
-  step check-utilization make check-utilization BUILD=$BUILD
+    # own checks and the hand-off views
+    step flat-timing make flat-timing BUILD=$BUILD
+    step scan-shift make scan-shift BUILD=$BUILD
+    step xcheck make xcheck BUILD=$BUILD
+    step check-vt make check-vt BUILD=$BUILD
+    step check-loads make check-loads BUILD=$BUILD
+    step check-utilization make check-utilization BUILD=$BUILD
+    step views make views BUILD=$BUILD
+    step stage-slack make stage-slack BUILD=$BUILD
+    step load-report make load-report BUILD=$BUILD
+  fi
   wait
 fi
 
 passed=0
 failed=0
-for expected in tile-final tile-views top-final signoff-tile signoff-top flat-timing scan-shift \
-                xcheck check-vt check-loads check-utilization; do
+for expected in tile-final tile-views signoff-tile top-final signoff-top flat-timing scan-shift \
+                xcheck check-vt check-loads check-utilization views stage-slack load-report; do
   status=$LOGS/$expected.status
   if [[ ! -f $status ]]; then
     failed=$((failed + 1))
