@@ -91,3 +91,15 @@ set_input_delay {*}$axi_outside -max 470 [get_ports {scan_in[39]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$axi_outside -max 470 [get_ports {scan_out[39]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[39]}]
+
+# The tiles' chains in functional mode: scan_en is held low here, and inside
+# a tile every scan_in pin reaches only SI pins of flip-flops whose SE pins
+# follow the tile's scan_en pin, which the top's scan_en port drives
+# (make check-scan-paths proves both on the final netlists). The tile's
+# view still carries its SI setup arcs, so setup from the scan_in ports to
+# the tiles' scan_in pins is false here. The scan_out ports are sampled only
+# in shift mode (Boylebrook-NLC interface, Ports), so setup from the tiles'
+# scan_out pins to them is false here too. Shift mode times both, and hold
+# stays in both modes.
+set_false_path -setup -from [get_ports scan_in*] -through [get_pins u_tile*/scan_in*]
+set_false_path -setup -through [get_pins u_tile*/scan_out*] -to [get_ports scan_out*]

@@ -110,7 +110,9 @@ Address bits 1 and 0 are ignored.
 Scan chains 0 to 31 belong to the tiles (chain c of ``u_tileN`` is chain
 4N+c). Chains 32 to 38 are the top's own ``core_clk`` chains and chain 39
 its ``axi_clk`` chain. In the RTL ``scan_out[39:32]`` are tied low and the
-flow connects them when it stitches the chains.
+flow connects them when it stitches the chains. The chains carry test data
+only while ``scan_en`` is high, so the chip samples ``scan_out`` only in
+shift mode, and in functional mode the chain inputs are don't-care.
 
 Data path timing
 ----------------
