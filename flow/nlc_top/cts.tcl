@@ -364,6 +364,147 @@ while {$added} {
 puts "$tile_buffers tile pin buffers, $axi_buffers axi_clk delay buffers"
 set ::clock_tree_built 1
 
+# port register alignment
+# Port budgets count from the mean register arrival, so the registers on port
+# paths must stay close to it at every corner. The builder balances the
+# register tree only as a whole, and the east half, with few registers, came
+# out 43 ps early at the output bus (u_output.chan_data) while chain ends in
+# the head came 53 ps late. The port registers of each leaf are therefore
+# moved as a set. Late sets go on a buffer of their own fed one level up,
+# early sets get buffers in front until they are within port_tolerance of
+# the mean at SS.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    # scan_en is held at 0 in the functional mode
+    if {[$bterm getName] in {core_clk axi_clk scan_en} || [$bterm getNet] eq "NULL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set register [expr {[$inst findITerm CLK] ne "NULL"}]
+        if {$input && [$iterm isInputSignal]} {
+          if {$register} {
+            if {[[$iterm getMTerm] getName] ni {SI SE CLK}} { dict set found [$inst getName] 1 }
+            continue
+          }
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} { lappend nets [$pin getNet] }
+          }
+        } elseif {!$input && [$iterm isOutputSignal]} {
+          if {$register} {
+            dict set found [$inst getName] 1
+            continue
+          }
+          foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} { lappend nets [$pin getNet] }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# {leaf net {offset clock pins}} of the port registers at SS, offset in ps
+proc port_register_sets {registers} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [dict get $means slow]
+  set sets {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $registers [[$iterm getInst] getName]]} continue
+    dict lappend sets [[$iterm getNet] getName] [list [expr {([dict get $corners slow] - $mean) * 1e12}] $iterm]
+  }
+  return [dict map {net entries} $sets {
+    set total 0.0
+    foreach entry $entries { set total [expr {$total + [lindex $entry 0]}] }
+    list [expr {$total / [llength $entries]}] [lmap entry $entries {lindex $entry 1}]
+  }]
+}
+
+proc load_centre {loads} {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x / double([llength $loads])}]
+    set y [expr {$y + $load_y / double([llength $loads])}]
+  }
+  return [list $x $y]
+}
+
+set port_tolerance 15.0
+set port_registers [port_registers]
+if {![dict size $port_registers]} {
+  error "no registers found on port paths"
+}
+puts "[dict size $port_registers] port registers"
+set port_buffers 0
+foreach side {late early} {
+  for {set round 0} {$round < 6} {incr round} {
+    set moved 0
+    dict for {net entry} [port_register_sets $port_registers] {
+      lassign $entry offset loads
+      set leaf [$block findNet $net]
+      if {$side eq "late" && $offset > $port_tolerance} {
+        set driver [[$leaf getFirstOutput] getInst]
+        set own [expr {[string match clkbuf_port_* [$driver getName]] && [llength [$leaf getITerms]] == [llength $loads] + 1}]
+        if {$own} {
+          set input [$driver getFirstInput]
+          set source [[$input getNet] getFirstOutput]
+          if {$source eq "NULL"} continue
+          set branch [[[$source getInst] getFirstInput] getNet]
+        } else {
+          set branch [[$driver getFirstInput] getNet]
+        }
+        if {$branch eq "NULL" || [$branch getFirstOutput] eq "NULL"} continue
+        # The buffer stands beside the branch's driver and drives the long
+        # wire to its registers alone, since the late sets sit at the far
+        # end of heavily loaded leaf and branch nets.
+        lassign [[[$branch getFirstOutput] getInst] getLocation] x y
+        if {$own} {
+          set old [$input getNet]
+          $input disconnect
+          $input connect $branch
+          $driver setLocation $x $y
+        } else {
+          set old $leaf
+          add_clock_buffer clkbuf_port_$port_buffers BUFx12_ASAP7_75t_L $branch $loads $x $y
+          incr port_buffers
+        }
+        # a tree buffer left without loads goes with its net
+        if {[llength [$old getITerms]] == 1} {
+          odb::dbInst_destroy [[$old getFirstOutput] getInst]
+          odb::dbNet_destroy $old
+        }
+        incr moved
+      } elseif {$side eq "early" && $offset < -$port_tolerance} {
+        add_clock_buffer clkbuf_port_$port_buffers BUFx12_ASAP7_75t_L $leaf $loads {*}[load_centre $loads]
+        incr port_buffers
+        incr moved
+      }
+    }
+    if {!$moved} break
+    join_fenced_cells
+    detailed_placement -max_displacement {100 100}
+    estimate_parasitics -placement
+  }
+}
+set worst 0.0
+dict for {net entry} [port_register_sets $port_registers] {
+  set worst [expr {max($worst, abs([lindex $entry 0]))}]
+}
+puts [format "%d port register buffers, worst leaf offset %.1f ps at SS" $port_buffers $worst]
+
 # The SDC is read again on the built tree, so that the clocks are propagated
 # and the port delays count from the mean register clock arrival.
 read_constraints $func_sdc

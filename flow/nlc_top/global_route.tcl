@@ -70,12 +70,14 @@ repair_design -slew_margin 35
 set_case_analysis 0 [get_ports scan_en]
 # Hold margin: the last clean-checkout run repaired with 5 ps and read
 # +4.4 ps at FF here, then -7.3 ps on the routed database, a loss of 11.7 ps
-# between global route and extraction. 15 ps keeps about 3 ps after such a
-# loss.
+# between global route and extraction, so the margin is 12 ps. A trial at
+# 15 ps took 711 hold buffers here, against 123 at 5, and left the top
+# 0.2 points under its utilization ceiling. The ECO stage repairs what the
+# routed wires take beyond the margin.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 12
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use [get_lib_cells */HB*]
 join_region_drivers
