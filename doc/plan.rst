@@ -307,10 +307,90 @@ The die is set by the tiles: two tile heights and the spine give 170.37 um,
 and twice that fixes the length, of which the four tiles and the channels
 take all but the head. The head's width then follows from the ring SRAM
 columns (two facing pairs, 4.3 um of pin channel between the members of a
-pair) and the kernel store above them. The top has 19,836 cells of its own
-against the plan's estimate of 13,000. Most of the difference is the 256-bit
-working copy, the staging and read words of the kernel path, and the
-seven-stage coefficient delay.
+pair) and the kernel store above them. The top's own logic is planned at
+19,836 cells, the count of its synthesis, from which the outline is sized.
+
+Size of the top's own logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the RTL the top was estimated at 13,000 cells of its own, as one
+figure with no split by unit. Its synthesis counts 19,836, of which 3,948 are
+flip-flops, and that count is the planned size from here on. The table
+splits the synthesized netlist of the release run
+(``runs/2026-12-25-release-to-gds.rst``) by unit. Synthesis flattens the
+top, so a flip-flop is counted by its name, and any other cell with the unit
+whose flip-flops or SRAM inputs it feeds. A cell that feeds several units
+goes with the unit whose flip-flops drive it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Other cells
+     - Total
+   * - input register and window (``u_input_window``)
+     - 382
+     - 1,132
+     - 1,514
+   * - four ring controllers (``u_ring0`` to ``u_ring3``)
+     - 820
+     - 4,784
+     - 5,604
+   * - feed registers (``u_feed``)
+     - 349
+     - 557
+     - 906
+   * - kernel controller (``u_kernel_ctrl``)
+     - 524
+     - 3,920
+     - 4,444
+   * - coefficient delay (``u_coef_delay``)
+     - 448
+     - 448
+     - 896
+   * - LMS unit (``u_lms``)
+     - 444
+     - 2,215
+     - 2,659
+   * - AXI4-Lite register block (``u_axi_regs``)
+     - 402
+     - 2,197
+     - 2,599
+   * - output registers (``u_output``)
+     - 346
+     - 364
+     - 710
+   * - pass-through stages (``u_pass_a``, ``u_pass_b``)
+     - 226
+     - 226
+     - 452
+   * - reset distribution (``u_reset``)
+     - 7
+     - 27
+     - 34
+   * - no single unit (two tie cells, 13 buffers of constant outputs, three
+       gates shared by two units)
+     - 
+     - 18
+     - 18
+   * - top
+     - 3,948
+     - 15,888
+     - 19,836
+
+The estimate had no split, so the difference can't be laid on single units,
+but the count shows where the cells are. Every rising-edge flip-flop that
+synthesis may use has an inverted output only, because ``DFFHQx4``, the one
+with a true output, has no scan twin and is barred. So 2,994 inverters
+follow flip-flops, and synthesis adds 2,036 buffers, most of them driving
+ten loads or more. These 5,030 cells are a quarter of the count and are
+spread over every unit. The four ring controllers take 5,604 cells. In ring
+0, 1,020 of its 1,397 cells feed only its output word, which is the shifter
+that aligns the word by lag mod 8 and the zeroing of samples from before the
+first word after reset. The kernel controller takes 4,444, mostly the
+multiplexers in front of its 240-bit working copy (1,294 cells) and its
+240-bit data word (1,387), and the logic at the store's inputs (540).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
