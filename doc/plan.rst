@@ -206,6 +206,20 @@ the AXI side that the core takes as one event, and the core's completion is
 held until the AXI side has seen it, so the handshake works with either phase
 of the divider.
 
+The ``core_clk`` register tree is an H-tree of BUFx12 cells from a root at
+the die centre, built with M5 wire values. The tiles hang on a tree of their
+own, with a buffer at each clock pin, delayed so that the pin's arrival plus
+the insertion delay of the tile's views meets the mean arrival at the top's
+registers. The SRAMs and the two pass-through regions get branches of their
+own. Port budgets count from the mean register arrival, so the registers on
+port paths are then aligned by leaf. Because most registers sit in the head
+and the west spine, the H-tree's light east half came out 43 ps early at the
+output bus and some chain ends in the head 53 ps late. A set of port
+registers more than 15 ps after the mean moves to a buffer fed one level
+higher, and an earlier set gets buffers in front until it is within 15 ps at
+SS. The output bus and pass-through stage A take two buffers a leaf this
+way, and the mean moves by less than 4 ps.
+
 Resets
 ------
 
@@ -428,18 +442,57 @@ Power grid and IR
 -----------------
 
 M1 and M2 carry the rails. The tile adds M5 straps, which are its supply
-pins. The top adds M5 straps over its own rows and the SRAMs (whose supply
-pins are on M4), M6 and M7 straps everywhere including over the tiles, and
-wide M8 and M9 straps. The static drop limit of 3% per rail is shared as 1.0%
-inside the tile and 2.0% in the top, measured to the tile's pins. The IR
-analysis takes 5 mW for each ring SRAM and 2 mW for the kernel store, and
-feeds the top from source points that model the chip's bump array over the
-M9 straps. We take the bumps on a 40 um checkerboard centred on the die, VDD
-and VSS alternating, so that a rail's nearest bumps are 57 um apart, each
-with a 16 um pad. A pad feeds its rail's M9 straps under it at three points,
-or the nearest strap where the 21.6 um strap pitch leaves none under the
-pad. ``make bumps`` writes these points (``signoff/nlc_top.bumps.toml``) from
-the top's power grid.
+pins. The top adds M5 straps over its own rows, M6 and M7 straps everywhere
+including over the tiles, and wide M8 and M9 straps. The static drop limit of
+3% per rail is shared as 1.0% inside the tile and 2.0% in the top, measured
+to the tile's pins. The IR analysis takes 5 mW for each ring SRAM and 2 mW
+for the kernel store, and feeds the top from source points that model the
+chip's bump array over the M9 straps. We take the bumps on a 40 um
+checkerboard centred on the die, VDD and VSS alternating, so that a rail's
+nearest bumps are 57 um apart, each with a 16 um pad. A pad feeds its rail's
+M9 straps under it at three points. ``make bumps`` writes these points
+(``signoff/nlc_top.bumps.toml``) from the top's power grid.
+
+The head carries most of the current. At the sign-off's power it draws
+about 143 mA on each rail: eight ring SRAMs of 15.6 mA each (10.9 mW at
+0.7 V, since the sign-off adds the 5 mW to the SRAM model's own power), the
+kernel store at 7.1 mA and 10.9 mA of logic. The top's 2.0% is 14 mV. The
+nearest bump column stands 30 um east of the head's west edge, so most of
+this current runs sideways on M8 and M9, and both are sized for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, pitch)
+     - Share of the area per net
+     - Reason
+   * - M5 over the ring SRAMs
+     - 0.216 um, 1.08 um
+     - 20%
+     - taps each of the SRAM's 44 M4 pins per net 7 or 8 times (2 cuts a pin before)
+   * - M5 elsewhere, M6
+     - 0.12 um and 0.288 um, 5.4 um
+     - 2.2% and 5.3%
+     - M6 stays free for the buses that leave the head
+   * - M7
+     - 0.544 um, 5.4 um
+     - 10%
+     - feeds the M6 straps under the SRAMs
+   * - M8
+     - 2.0 um, 6.0 um
+     - 33%
+     - the layer's widest strap at its 1.0 um wide-metal spacing
+   * - M9
+     - 3.2 um, 8.4 um
+     - 38%
+     - two straps of each net under every 16 um pad
+
+The spine's rows abut the head's rows at x = 44.5 um, and pdngen gives the
+head's piece of such a row no M1 to M2 vias, so the flow joins every
+abutting pair into one row before the grid is built. Without that, 44 um of
+M1 rail hung on the spine's end of the row, and the drop reached 424 mV at
+the west edge.
 
 Tile boundary budgets
 ---------------------

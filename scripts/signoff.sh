@@ -52,8 +52,11 @@ if step tile-final make tile-final BUILD=$BUILD THREADS=$THREADS \
     step check-vt make check-vt BUILD=$BUILD
     step check-loads make check-loads BUILD=$BUILD
     step check-utilization make check-utilization BUILD=$BUILD
+    step check-scan-paths make check-scan-paths BUILD=$BUILD
+    step check-scan-paths-negative make check-scan-paths-negative BUILD=$BUILD
     step views make views BUILD=$BUILD
     step stage-slack make stage-slack BUILD=$BUILD
+    step stage-slack-negative make stage-slack-negative BUILD=$BUILD
     step load-report make load-report BUILD=$BUILD
   fi
   wait
@@ -62,7 +65,8 @@ fi
 passed=0
 failed=0
 for expected in tile-final tile-views signoff-tile top-final signoff-top flat-timing scan-shift \
-                xcheck check-vt check-loads check-utilization views stage-slack load-report; do
+                xcheck check-vt check-loads check-utilization check-scan-paths check-scan-paths-negative \
+                views stage-slack stage-slack-negative load-report; do
   status=$LOGS/$expected.status
   if [[ ! -f $status ]]; then
     failed=$((failed + 1))
