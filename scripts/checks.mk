@@ -59,3 +59,39 @@ xcheck-negative:
 	  echo "four-state run passed without the reset of s_axi_bvalid"; exit 1; \
 	fi
 	grep "s_axi_bvalid unknown in" $(NEGATIVE)/xcheck.log
+
+# scan chain inputs and enables behind the functional mode's scan false paths
+CHECK_SCAN_PATHS := openroad -exit -no_init -no_splash scripts/check_scan_paths.tcl
+SCAN_PATHS_ENV = TILE_VIEWS=$(TILE_VIEWS) THREADS=2
+
+.PHONY: check-scan-paths check-scan-paths-negative
+
+check-scan-paths: $(TILE_FINAL) $(TOP_FINAL)
+	TILE_ODB=$(TILE_FINAL) TOP_ODB=$(TOP_FINAL) $(SCAN_PATHS_ENV) $(CHECK_SCAN_PATHS)
+
+# Three bad copies, one per rule: a data pin on a tile chain input, a tie
+# cell at a tile register's SE pin and an inverter in front of one tile's
+# scan_en pin. A fourth run reads the functional SDC without its case analysis.
+check-scan-paths-negative: $(TILE_FINAL) $(TOP_FINAL)
+	mkdir -p $(NEGATIVE)
+	for mode in data tie invert; do \
+	  TILE_ODB=$(TILE_FINAL) TOP_ODB=$(TOP_FINAL) SCAN_BREAK=$$mode BREAK_ODB=$(NEGATIVE)/scan_$$mode.odb \
+	    $(SCAN_PATHS_ENV) $(CHECK_SCAN_PATHS) > $(NEGATIVE)/break_scan_$$mode.log 2>&1 || exit 1; \
+	  tile=$(TILE_FINAL); top=$(TOP_FINAL); \
+	  if [[ $$mode == invert ]]; then top=$(NEGATIVE)/scan_$$mode.odb; else tile=$(NEGATIVE)/scan_$$mode.odb; fi; \
+	  if TILE_ODB=$$tile TOP_ODB=$$top $(SCAN_PATHS_ENV) $(CHECK_SCAN_PATHS) > $(NEGATIVE)/check_scan_$$mode.log 2>&1; then \
+	    echo "scan path check passed a copy with a broken $$mode"; exit 1; \
+	  fi; \
+	done
+	grep -E "^  scan_in\[[0-9]+\] reaches .*/D \(SDF" $(NEGATIVE)/check_scan_data.log
+	grep -E "^  .*/SE \(SDF.* driven by scan_break_tie/L \(TIELO" $(NEGATIVE)/check_scan_tie.log
+	grep -E "^  u_tile5/scan_en \(nlc_tile\) has an odd inversion count \(1\) from scan_en$$" $(NEGATIVE)/check_scan_invert.log
+	sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' constraints/nlc_top_func.sdc > $(NEGATIVE)/nlc_top_func_nocase.sdc
+	if cmp -s constraints/nlc_top_func.sdc $(NEGATIVE)/nlc_top_func_nocase.sdc; then \
+	  echo "no case analysis on scan_en to remove"; exit 1; \
+	fi
+	if TILE_ODB=$(TILE_FINAL) TOP_ODB=$(TOP_FINAL) FUNC_SDC=$(NEGATIVE)/nlc_top_func_nocase.sdc $(SCAN_PATHS_ENV) \
+	     $(CHECK_SCAN_PATHS) > $(NEGATIVE)/check_scan_case.log 2>&1; then \
+	  echo "scan path check passed a functional SDC without case analysis"; exit 1; \
+	fi
+	grep -E "^  scan_en has case value 'X'$$" $(NEGATIVE)/check_scan_case.log
