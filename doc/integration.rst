@@ -162,7 +162,9 @@ enough in the tree that the SRAM is clocked at least 35 ps before the mean,
 which saves hold buffers at its inputs. Each pass-through region has four
 buffers of its own among its registers. The ``axi_clk`` tree is small, so
 delay buffers at its root bring its mean register arrival to within 15 ps of
-``core_clk``'s, as the one-cycle paths between them need.
+``core_clk``'s, as the one-cycle paths between them need. Last, the
+registers on port paths are aligned by leaf to within 15 ps of the mean at
+SS, so that every port's budget holds for all of its registers.
 
 Resets
 ------
@@ -229,9 +231,8 @@ line past the block.
 
 The regions sit at the two ends of the middle channel between the second and
 third tile columns, and the bus runs between them down that channel, with
-repeaters where it crosses the spine. *Boylebrook-NLC design plan* (section
-Floorplan) puts it on M7, but in the layout of the run named under Status
-the router took most of it on M3. The
+repeaters where it crosses the spine. In the layout of the run named under
+Status the router took most of it on M3. The
 stages have no reset and no enable, so the bus keeps running through either
 reset of this block. Both stages are in the top's ``core_clk`` scan chains,
 so the bus does not pass while ``scan_en`` is high.
@@ -310,26 +311,36 @@ Power grid
      - 0.288 um
      - 5.4 um
      - the whole die, tiles included
+   * - M5 over the ring SRAMs
+     - north-south
+     - 0.216 um
+     - 1.08 um
+     - the eight ring SRAMs, whose M4 supply pins each strap taps 7 or 8 times
    * - M7
      - north-south
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
      - the whole die
    * - M8
      - east-west
-     - 1.6 um
-     - 21.6 um
+     - 2.0 um
+     - 6.0 um
      - the whole die
    * - M9
      - north-south
-     - 1.6 um
-     - 21.6 um
-     - the whole die, 16 straps a rail, the top's supply pins (``VSS`` at
-       x = 4.0 + 21.6k um, ``VDD`` at x = 6.4 + 21.6k um, k = 0 to 15)
+     - 3.2 um
+     - 8.4 um
+     - the whole die, the top's supply pins
 
 Pitches are those of one rail, with the other rail's strap beside each. The
 top reaches the tiles' M5 pins from its M6 straps and the SRAMs' M4 supply
-pins from its M5 straps, which stop at the tiles.
+pins from its M5 straps, which stop at the tiles. The plan derives the widths
+from the head's current (*Boylebrook-NLC design plan*, Power grid and IR).
+
+The tile's abstract obstructs M5 only in a 1 um band along its pin edge. The
+tile routes signals on M5 over its whole area, so a top that places the
+abstract must close M5 above the band, as ``nlc_top`` does with a routing
+obstruction over each tile.
 
 IR drop
 ~~~~~~~
@@ -344,9 +355,9 @@ The top's analysis feeds the M9 straps from ideal sources that model the
 chip's bump array. We assumed bumps on a 40 um checkerboard centred on the
 die, ``VDD`` and ``VSS`` alternating, with 16 um pads. That gives 16 bumps a
 rail (columns at x = 30.4 to 310.4 um, rows at y = 25.2 to 145.2 um), and a
-rail's nearest bumps are 57 um apart. Each pad feeds its rail's M9 straps
-under it at three points, or the nearest strap where none lies under it,
-which makes 48 feed points a rail. The points are in
+rail's nearest bumps are 57 um apart. Each pad feeds the M9 straps of its
+rail under it at three points each, which makes 90 feed points for ``VDD``
+and 96 for ``VSS``. The points are in
 ``signoff/nlc_top.bumps.toml``, written by ``make bumps`` from the top's
 grid. The IR figures hold only for a bump array at least this dense, and the
 drop above the bumps is the chip's own. For another array the pitch and pad
@@ -390,7 +401,7 @@ committed.
      - yes
    * - parasitics
      - SPEF
-     - SS, TT, FF
+     - one extraction for SS, TT and FF
      - yes
      - yes
    * - constraints
@@ -415,15 +426,14 @@ committed.
      - 0.77 V
      - 0 C
 
-The kit has one set of extraction rules, so the SPEF of every corner comes
-from the same extraction. The SRAM macros (``fakeram7_64x256`` and
+The kit has one set of extraction rules, so one SPEF serves every corner.
+The top's Liberty is written one corner a session, without the driving cell
+that the SDC puts on the clock ports. The SRAM macros (``fakeram7_64x256`` and
 ``fakeregfile_128x64``) come with the kit's LEF and a Liberty view at TT
 only, and the kit has no layout for them, so their cells in the GDS are
 empty. The SDCs take their reference pins from ``at_mean_arrival`` in the
 ``sdc.tcl`` of the ``signoff`` command, so that file must be readable
-wherever they are read. The release run wrote each level's GDS, DEF, netlist
-and SPEF and the tile's abstract and timing views. It did not run ``make
-views``.
+wherever they are read. ``make signoff`` runs ``make views`` after the sign-off.
 
 Status
 ------

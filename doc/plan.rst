@@ -278,8 +278,9 @@ eight snapshot readouts and the eight outputs, on M6 over the tiles and on M4
 in the spine. North-row tiles stand in R0 with their pins on the south edge,
 and south-row tiles are mirrored (MX). The 113-bit pass-through bus enters at
 the north end of the middle channel, is registered in a region of about 12 x
-8 um there (stage A), runs south on M7 and is registered again at the south
-end (stage B).
+8 um there (stage A), runs south down the channel and is registered again
+at the south end (stage B). The flow leaves its layers to the router, which
+takes most of it on M3 in the channel's free tracks.
 
 The sizes follow from the first synthesis. The tile outline is its cell area
 over 0.60, and the top's placeable area (the head less its macros and halos,
