@@ -6,36 +6,41 @@ set ::clock_tree_built 1
 load_stage 5_2_route.odb
 set reports $build/reports
 file mkdir $reports
-# As in the detailed route: nothing else runs beside it in make signoff, and
-# each router pass over the whole top takes about 12 min on 8 threads.
+set block [ord::get_db_block]
+
+# The router's result depends on its thread count, so the count is fixed
+# here rather than taken from the make command line. Its first passes cover
+# the whole top (about 9 min each on 14 threads, 16 GB).
 set_thread_count 14
 
+set step_start [clock seconds]
+proc step_done {name} {
+  global step_start
+  set now [clock seconds]
+  puts [format "ECO step %-22s %5d s" $name [expr {$now - $step_start}]]
+  set step_start $now
+}
+
 # parasitics of the routed wires
+# Nets that the repair changes get placement estimates and the rest keep
+# their extracted parasitics. With global-route estimates repair_design
+# stops on the scan enable's nets (RSZ-0074), whose guides on the routed
+# database reach only some of their pins.
 read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
+est::set_parasitics_src placement
 write_summary $reports/5_3_before_eco.txt {}
+step_done parasitics
 
-# The routed database, its parasitics and reports pass through unchanged,
-# with the outcome as the first line of the stage summary, and the stage
-# ends there.
-proc pass_routed_through {outcome} {
-  global build reports
-  puts "WARNING: $outcome"
-  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-  file copy -force $build/5_2_route.spef $build/5_3_eco.spef
-  # file copy keeps the source's date, which make would take for a stage
-  # older than its inputs and run again at every call
-  file mtime $build/5_3_eco.spef [clock seconds]
-  file mtime $build/5_3_eco.odb [clock seconds]
-  set summary [open $reports/5_3_eco_summary.txt w]
-  puts $summary $outcome
-  set routed_summary [open $reports/5_2_route_summary.txt]
-  puts -nonewline $summary [read $routed_summary]
-  close $routed_summary
-  close $summary
-  file copy -force $reports/5_2_route_timing.txt $reports/5_3_eco_timing.txt
-  file copy -force $reports/5_2_route_electrical.txt $reports/5_3_eco_electrical.txt
-  exit
+# worst setup (ps), worst hold of both modes (ps), slew violations
+proc timing_misses {} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slew [sta::max_slew_violation_count]
+  unset_case_analysis [get_ports scan_en]
+  set hold [expr {min($hold, [sta::worst_slack -min])}]
+  set_case_analysis 0 [get_ports scan_en]
+  return [list $setup $hold $slew]
 }
 
 proc net_terminals {net} {
@@ -45,29 +50,22 @@ proc net_terminals {net} {
   return [lsort [concat $terminals [lmap bterm [$net getBTerms] {$bterm getName}]]]
 }
 
-# The repair runs only where the routed wires miss setup or hold, since
-# every change costs a detailed route. Its route of the changed nets does
-# not work on these databases: on the routed tile, two hold buffers took
-# the router from 0 to 255 violations before DRT-1231 stopped it on
-# flip-flops that the repair had not touched; on the routed top, 32 resized
-# cells and 11 hold buffers stopped it twice on DRT-1231 at scan enable
-# pins, and the third attempt stood at 844 violations after 8 passes,
-# against 18 on the routed database. So make signoff passes the routed
-# database through and the misses stand in the sign-off's results; the
-# repair and its route run only with ECO_REPAIR=1 in the environment.
-set worst_setup [sta::worst_slack -max]
-set worst_hold [sta::worst_slack -min]
-unset_case_analysis [get_ports scan_en]
-set worst_hold [expr {min($worst_hold, [sta::worst_slack -min])}]
-set_case_analysis 0 [get_ports scan_en]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
-  set outcome [format "no ECO: setup %.1f ps and hold %.1f ps on the routed wires" $worst_setup $worst_hold]
-} elseif {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1")} {
-  pass_routed_through [format "ECO NOT APPLIED (setup %.1f ps, hold %.1f ps on the routed wires): the route of changed nets does not work on these databases; the routed database passes through unchanged" \
-    $worst_setup $worst_hold]
-} elseif {[catch {
+proc report_violations {report} {
+  set file [open $report]
+  set count [regexp -all {violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+lassign [timing_misses] setup_before hold_before slew_before
+set before [format "setup %.1f ps, hold %.1f ps, %d slew violations" $setup_before $hold_before $slew_before]
+set routed_violations [report_violations $reports/5_2_route_drc.rpt]
+puts "ECO input: $before, $routed_violations router violations"
+
+if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
+  set outcome "no ECO: $before on the routed wires"
+} else {
   # cells and connections as routed
-  set block [ord::get_db_block]
   set routed [dict create]
   foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -78,21 +76,28 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
   }
 
   # repair
-  # Setup first, then hold in both modes with the delay cells allowed, as at
-  # global route. The margins are small because these are the routed wires.
-  global_route -start_incremental
+  # Slew first, then setup, and hold last so that its buffers stand. The
+  # scan enable's tree is under case analysis in the functional mode, where
+  # repair_design leaves it alone, so the design rules are repaired with the
+  # enable free. The margins are small because these are extracted wires.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  step_done repair_design
   repair_timing -setup -setup_margin 2 -skip_last_gasp
+  step_done repair_setup
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin 3
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 3
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use [get_lib_cells */HB*]
+  step_done repair_hold
   join_region_drivers
 
   # legalization
-  # Cells that the repair left alone are locked, so only new and resized cells
-  # move and the routed wires of the rest stay valid.
+  # Cells that the repair left alone are locked, so only new and resized
+  # cells move and the routed wires of the rest stay valid.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -107,6 +112,7 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  step_done legalization
 
   # wires of every net that touches a new, resized or moved cell, or whose
   # terminals changed (cloned drivers, removed buffers, swapped pins)
@@ -138,24 +144,42 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO: [llength $changed] new, resized or moved cells, [llength $nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+  lassign [timing_misses] setup_estimate hold_estimate slew_estimate
+  puts [format "ECO: %d new, resized or moved cells, %d nets to route again; estimated setup %.1f ps, hold %.1f ps, %d slew violations" \
+    [llength $changed] [llength $nets] $setup_estimate $hold_estimate $slew_estimate]
   global_connect
 
+  # global route for the new wires
+  # The guides on the routed database do not reach every pin of the scan
+  # enable's nets, so an incremental global route from them stops the
+  # repair (GRT-0703). The whole top is routed again with the settings of
+  # its global route; the router keeps the wires of unchanged nets whatever
+  # their guides.
+  set_global_routing_layer_adjustment M2-M5 0.10
+  set_global_routing_layer_adjustment M6-M7 0.0
+  pin_access
+  global_route -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
+  step_done global_route
+
   # detailed route of the changed nets
-  # The router can stop on a pin that it finds no access point for (DRT-1231),
-  # also on a net that the repair did not touch. That net's wires come off
-  # too, and the route starts again, at most three times.
+  # The router keeps the wires of every other net in its first three passes,
+  # but each of those passes still checks the whole top. It reads those
+  # wires back from the database, and where a wire ends exactly on the edge
+  # of a first-pass worker on top of the long M2 pin of a scan flip-flop's
+  # SE input, the worker past the edge finds no access point of that pin
+  # inside its box and the router stops (DRT-1231). This happens on the
+  # unchanged routed top too (net7018 and net7034). The wires of that net
+  # come off and the route starts again.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {route_rounds::route $reports/5_3_eco_drc.rpt $build/logs/5_3_eco_maze.log 8 4 1} result]
+    set failed [catch {route_rounds::route $reports/5_3_eco_drc.rpt $build/logs/5_3_eco_maze.log 12 4 0} result]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
       set violations $result
       break
     }
-    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      error $result
+    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error "ECO route: $result"
     }
     set split [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
@@ -168,20 +192,34 @@ if {$worst_setup >= 0 && $worst_hold >= 0} {
       odb::dbWire_destroy [$net getWire]
     }
     lappend nets $net
+    step_done "route attempt $attempt"
+  }
+  step_done detailed_route
+
+  # A rip-up round starts with another pass over the whole top, which can
+  # add violations elsewhere (the routed top's own round went from 4 to 18),
+  # so it runs only when the passes leave more than the routed database had.
+  if {$violations > $routed_violations} {
+    file copy -force $reports/5_3_eco_drc.rpt $reports/5_3_eco_drc_passes.rpt
+    set named [route_rounds::report_nets $reports/5_3_eco_drc.rpt]
+    foreach net $named {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO route: $violations violations, wires taken off [llength $named] named signal nets"
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 4 -verbose 1
+    set violations [detailed_route_num_drvs]
+    step_done "rip-up round"
   }
   if {![design_is_routed]} {
     error "the ECO route left nets unrouted"
   }
-  if {$violations > 0} {
-    puts "WARNING: the ECO route ends with $violations violations, see $reports/5_3_eco_drc.rpt"
+  if {$violations > $routed_violations} {
+    write_db $build/5_3_eco_failed.odb
+    error "the ECO route ends with $violations router violations, against $routed_violations on the routed database, see $reports/5_3_eco_drc.rpt"
   }
-  set outcome "ECO cells [llength $changed], nets [llength $nets], router violations $violations"
-} eco_error]} {
-  # A failed ECO leaves the database half changed, so the routed one passes
-  # through, and the misses that the ECO was to mend stand in the sign-off's
-  # results.
-  pass_routed_through [format "ECO FAILED (setup %.1f ps, hold %.1f ps on the routed wires): %s; the routed database passes through unchanged" \
-    $worst_setup $worst_hold [lindex [split $eco_error \n] 0]]
+  set outcome "ECO cells [llength $changed], nets [llength $nets], router violations $violations (routed database $routed_violations)"
 }
 puts $outcome
 write_db $build/5_3_eco.odb
@@ -192,6 +230,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_eco.spef
 read_spef -corner slow $build/5_3_eco.spef
 read_spef -corner fast $build/5_3_eco.spef
+lassign [timing_misses] setup_after hold_after slew_after
+puts [format "ECO result: %s before, setup %.1f ps, hold %.1f ps, %d slew violations after" \
+  $before $setup_after $hold_after $slew_after]
 write_summary $reports/5_3_eco_summary.txt [list $outcome]
 report_checks -path_delay min_max -group_path_count 5 -format full_clock -digits 1 > $reports/5_3_eco_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco_electrical.txt
+step_done reports
