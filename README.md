@@ -19,59 +19,68 @@ timing of every action) and *Boylebrook-NLC design review*
 
 ## Targets and results
 
-Figures are from the commit that adds this table. Both levels come from
-one `make signoff` of a clean checkout (commit `d34c17a`), which took them
-to GDS and ran `signoff run` whole at each level and the own checks below
-(`runs/2026-12-25-release-to-gds.rst`). It gave "SIGNOFF PASS nlc_tile: 26
-passed" and "SIGNOFF FAIL nlc_top". Run again on the same layout with the
-tile's sign-off first and the top's configuration of `db2c5ff`, it gave
-"SIGNOFF PASS nlc_tile: 25 passed" and "SIGNOFF OPEN nlc_top (not signed
-off): 21 passed; open: macros, routing, ir, lvs, slack, clocks,
-electrical", so the design is not signed off. The bench figures come from
-the same runs.
+The figures below come from the last `make signoff` that reached sign-off at
+both levels, a clean checkout with the layout of commit `d34c17a` and the
+sign-off of `0ffb546` with the configuration of `db2c5ff`
+(`runs/2026-12-25-release-to-gds.rst`). It gave "SIGNOFF PASS nlc_tile: 25
+passed" and "SIGNOFF OPEN nlc_top (not signed off): 21 passed; open:
+macros, routing, ir, lvs, slack, clocks, electrical". The closure run of
+`789e76d` changed the top's grid, tree, constraints and placement, and its
+detailed route was stopped before sign-off
+(`runs/2026-12-26-top-closure-run.rst`); its flow figures stand in the
+column "Closure run". The tile's layout is the same in both, and its
+sign-off on the new views gave "SIGNOFF PASS nlc_tile: 27 passed" with the
+lock judged.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput | at least 8.5 GS/s | 8.5016 GS/s | bench, `test=workload` |
-| Latency, input register to output register | exactly 16 cycles | 16 | bench, every run |
-| Bit-exact against the model | every port, every cycle | 12 of 12 runs pass | bench |
-| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; tile 100%, 100% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | signoff mutants, default draw |
-| Tile cells | planned 26,000 | 25,400 (NUM_TERMS 4) | tile synthesis |
-| Top's own cells | estimated 13,000 | 19,836 | top synthesis |
-| Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um | outline, fixed at RTL freeze (`054e06b`) |
-| Tile utilization | 60% | 60.2% placed, 65.6% final (ceiling 72%) | floorplan check, `make check-utilization` |
-| Top utilization of placeable area | 52% | 51.6% at floorplan, 59.9% final (ceiling 62.4%) | floorplan check, `make check-utilization` |
-| Placed setup at SS, ideal clocks | no worse than about -47 ps | tile +6.9 ps, top -23.5 ps | flow placement reports (`make tile-place`; top: scratch build of `ff1cef3`, `runs/2026-12-25-top-scan-spine.rst`) |
-| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -80.3 ps func (east tiles' scan inputs), +3,772 ps shift; flat -179.4 ps | whole `signoff run` at each level; `make flat-timing` |
-| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top -7.3 ps in both modes (7 endpoints); flat -8.0 ps, +13.5 ps at paths that end in the tiles | whole `signoff run` at each level; `make flat-timing` |
-| Data path register loads, tile | at most 16 | 16 | `make check-loads` on the final tile |
-| SLVT share | at most 28% a level | 0% at both levels | `make check-vt` on the final databases |
-| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 60.6% VDD, 53.5% VSS (232.0 mW) | whole `signoff run` at each level |
-| Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | floorplan check, `make scan-shift` |
-
+| Target | Limit | Measured | Closure run | Source |
+|---|---|---|---|---|
+| Throughput | at least 8.5 GS/s | 8.5016 GS/s | 8.5016 GS/s | bench, `test=workload` |
+| Latency, input register to output register | exactly 16 cycles | 16 | 16 | bench, every run |
+| Bit-exact against the model | every port, every cycle | 12 of 12 runs pass | 12 of 12 | bench |
+| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; tile 100%, 100% | | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | | signoff mutants, default draw |
+| Tile cells | planned 26,000 | 25,400 (NUM_TERMS 4) | 25,400 | tile synthesis |
+| Top's own cells | planned 19,836 (first estimate 13,000) | 19,853 | 19,836 | top synthesis |
+| Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um | same (goal passes at the tile) | outline, fixed at RTL freeze (`054e06b`) |
+| Tile utilization | 60% | 60.2% placed, 65.6% final (ceiling 72%) | same layout | floorplan check, `make check-utilization` |
+| Top utilization of placeable area | 52% | 51.6% at floorplan, 59.9% final (ceiling 62.4%) | 56.7% placed, 63.9% at global route | floorplan check, `make check-utilization`; flow reports |
+| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -80.3 ps func (east tiles' scan inputs), +3,772 ps shift; flat -179.4 ps | top +13.4 ps after the tree, -41.3 ps at global route | whole `signoff run` at each level; `make flat-timing`; flow reports |
+| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top -7.3 ps in both modes (7 endpoints); flat -8.0 ps | top +3.1 ps after the tree, -7.1 ps at global route | whole `signoff run` at each level; `make flat-timing`; flow reports |
+| Port skew of core_clk at SS | 47.05 ps | 54.1 ps | port registers within 14.3 ps of the mean after the tree | sign-off clocks; flow reports |
+| Data path register loads, tile | at most 16 | 16 | 16 | `make check-loads` on the final tile |
+| SLVT share | at most 28% a level | 0% at both levels | | `make check-vt` on the final databases |
+| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 60.6% VDD, 53.5% VSS (232.0 mW) | top grid analysed at 2.95% VDD, 5.01% VSS (estimate) | whole `signoff run` at each level; `runs/2026-12-26-top-ir-head-grid.rst` |
+| Router violations, top | none | 18 | 3,690 after 8 passes, stopped | flow reports |
+| Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | | floorplan check, `make scan-shift` |
 
 ## Status
 
-The design is not signed off. `make signoff` (below) has run once from a
-clean checkout (`d34c17a`, then `0ffb546` with the configuration of
-`db2c5ff` for the sign-off): both levels reached GDS, the tile's whole
-sign-off run gave SIGNOFF PASS, and the top's gave SIGNOFF OPEN, with every
-miss listed with its figure and cause in `signoff/pending`. Flat timing
-fails (setup -179.4 ps at SS, hold -8.0 ps at FF)
-(`runs/2026-12-25-release-to-gds.rst`).
+The design is not signed off, and release 1.0 is not declared. The tile is
+signed off: its whole sign-off on the current views gave SIGNOFF PASS with
+the lock judged, and `signoff run --release` gave "SIGNOFF PASS nlc_tile:
+28 passed". The top has no layout of the current flow. Its last routed
+database is the layout of `d34c17a`, whose sign-off stands above, and the
+hand-off views (`make views`) would come from it. Every miss of the top
+stands in `signoff/pending` with its best figure, its cause and the attempts
+made. The closure run's detailed route stood at 3,690 violations after 8
+passes and was stopped, because the slew repair's buffers and the keep-outs
+under the spine's M5 straps crowd the spine where the buses leave the head
+(`runs/2026-12-26-top-closure-run.rst`).
 
-RTL freeze is declared at commit `054e06b`, the last commit that changed
-`rtl/`. The outline is fixed with it (die 340.740 x 170.370 um, tile
-69.606 x 79.920 um; *Boylebrook-NLC design plan*, section Outline at RTL
-freeze). From here on an RTL change needs a reason from a report, a review
-finding or a failing test.
+RTL freeze is declared at commit `054e06b`. The outline is fixed with it
+(die 340.740 x 170.370 um, tile 69.606 x 79.920 um; *Boylebrook-NLC design
+plan*, section Outline at RTL freeze). One RTL change has followed, with a
+report as its reason: `ceef206` takes the kernel controller's start test
+from the LMS epoch end alone, after the sign-off's timing report showed the
+path from `set_change_busy` running 205 um to `u_lms` and back
+(`runs/2026-12-26-top-setup.rst`).
 
 Closed so far: the specification, the review table, the reference model and
 its vectors, the RTL at full size, the testbench with twelve runs, coverage
 and mutants in CI, the constraints of both levels and modes, both flows to GDS
-from a clean checkout, the tile's sign-off, the IR feed points of the top,
-and these own checks, each with a run on a bad input that must fail:
+from a clean checkout, the tile's sign-off, the integration notes
+(*Boylebrook-NLC integration notes*, `doc/integration.rst`), and these own
+checks, each with a run on a bad input that must fail:
 
 | Check | Target | Negative run |
 |---|---|---|
@@ -82,37 +91,43 @@ and these own checks, each with a run on a bad input that must fail:
 | `make check-vt` | SLVT at most 28% of cells at each level | `make check-vt-negative` |
 | `make check-loads` | at most 16 loads on every tile datapath register | `make check-loads-negative` |
 | `make check-utilization` | utilization at each level against 1.2 times its starting value | `make check-utilization-negative` |
+| `make check-scan-paths` | the structure behind the functional false paths on the tiles' scan paths, on both final databases | `make check-scan-paths-negative` |
+| `make stage-slack` | every routed tile register in one pipeline stage, worst slack by stage | `make stage-slack-negative` |
 
 Open:
 
-- The top's sign-off misses (`signoff/pending`). Setup on the east tiles'
-  scan paths (-80.3 ps at SS; -179.4 ps flat): the setup repair of the
-  clock-tree and global-route stages removed 14 of the spine's repeaters,
-  which looked faster under estimated parasitics, and left up to 303 um of
-  wire before a tile pin. Hold -7.3 ps at FF after routing (+4.4 ps at
-  global route). 101 pins over the slew limit on high-fanout nets of the
-  spine. 18 router violations in one spot of the spine at x = 108 um. Port
-  skew of core_clk 54.1 ps against 47.05 ps. Static IR drop 60.6% in the
-  head at the die's west edge. The routing copy of the tile abstract,
-  whose M5 obstruction differs from the delivered one. (The run's 3,186
-  clock-domain crossings, 5 constant outputs and 17 unread inputs are
-  answered in the configuration: the two clocks are related, as the plan
-  times them, and the bits are those that the interface leaves constant or
-  unused.)
+- The top's sign-off misses (`signoff/pending`), last judged on the layout
+  of `d34c17a`. The current flow answers each at its cause, and none of
+  the answers has been judged by a sign-off yet:
+  - Static IR drop 60.6%: the head's spine rows had no M1 to M2 vias, and
+    the grid was too weak for the head's 143 mA. The new grid analyses at
+    2.95% and 5.01% on that layout. The locked limits add 5 mW to each ring
+    SRAM's own power, which makes it 10.9 mW where the requirements take
+    5 mW for IR analysis (1.63% and 2.39% at 5 mW).
+  - Setup -80.3 ps and output setup -49.7 ps on the east tiles' scan paths:
+    setup on them is false in functional mode now, with its proof in
+    `make check-scan-paths`, and the spine's repeaters are kept. The ring
+    paths (-41.3 ps at global route in the closure run) are still open.
+  - Hold -7.3 ps at FF: the ECO stage now repairs on the routed wires and
+    routes the changed nets. A hold-only ECO on the last layout left 1
+    router violation against 18; the full repair has not been routed.
+  - Port skew 54.1 ps: the tree aligns the port registers by leaf (14.3 ps
+    worst after the tree).
+  - The tile abstract: the tile's flow writes the band-only abstract that
+    the top reads.
+  - Slew and routing: see the closure run above. The keep-outs and the
+    slew margin of 35% are the next things to undo or trade.
+- The `axi_clk` tree's second level stands in the spine at x = 120 um and
+  drives its leaves in the head up to 116 um away (355 to 393 ps of slew at
+  their inputs at global route).
+- The tile's view sets no transition limit at its input pins. In the last
+  layout 344 nets reached over 320 ps at a tile pin at SS (829 ps at
+  `u_tile0/feed_data[15]`), which only flat timing sees.
 - The top's design-rule check ran on 126 of the die's 630 windows, as the
   command draws them; the other windows were not checked.
-- The ECO stage passes the routed database through: its route of changed
-  nets does not work on these databases. On the routed top, 32 resized
-  cells and 11 hold buffers stopped the router twice on DRT-1231 at scan
-  enable pins, and the third attempt stood at 844 violations after 8
-  passes, against 18 before; on the routed tile, two hold buffers took it
-  from 0 to 255. `ECO_REPAIR=1 make top-eco` still runs the repair and its
-  route (`runs/2026-12-25-release-to-gds.rst`).
 - The detailed route stops after a fixed number of passes (30 for the tile,
-  16 for the top) and one short round of rip-up and reroute. On the top
-  the round made it worse (4 violations before, 18 after), and the stage
-  keeps the round's result; the count stands in the stage summary and the
-  router's report, and the sign-off's routing, DRC and LVS judge it.
+  16 for the top) and one short round of rip-up and reroute, whose result the
+  top keeps only when it has fewer violations than its input.
 - Under another draw of mutants (`--seed 2`) the tile's control mutants reach
   15 of 20 (bar 14). The gating run adapts through valid gaps before its last
   read-back, which catches an accumulator that adds on invalid words. The five
@@ -147,9 +162,12 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make tile-place` | the tile through detailed placement (`build/nlc_tile/3_place.odb`) |
 | `make tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, fill and GDS |
-| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the top's clock trees, routing, timing ECO on the routed database (passes the database through unless `ECO_REPAIR=1` is set), fill and GDS |
+| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the top's clock trees, routing, timing ECO on the routed database, fill and GDS |
 | `make top-place` | the top through detailed placement (`build/nlc_top/3_place.odb`) |
-| `make signoff` | both levels to GDS, `signoff run --record` at the tile and then the top, and the own checks (`scripts/signoff.sh`); it writes `runs/signoff.csv` |
+| `make signoff` | both levels to GDS, `signoff run --record` at the tile and then the top, the own checks and the hand-off views (`scripts/signoff.sh`); it writes `runs/signoff.csv` |
+| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
+| `make stage-slack` | the routed tile's worst setup (SS) and hold (FF) slack by pipeline stage (`runs/2026-12-26-tile-stage-slack.rst`) |
+| `make load-report` | the load count of every tile datapath register after placement and on the final tile (`runs/2026-12-26-tile-register-loads.rst`) |
 | `make bumps` | the top's IR feed points (`signoff/nlc_top.bumps.toml`, generated, committed) |
 
 `build/` holds every result and may be a link to a cache folder. A stage is
