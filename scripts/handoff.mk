@@ -54,7 +54,7 @@ $(HANDOFF_TOP)/nlc_top.gds: $(BUILD)/stamps/views-top.sum
 
 # top: abstract and timing views, one corner per session
 # SS runs last because its session writes the abstract, which is the target.
-$(eval $(call stamp,views-top-timing,scripts/handoff.mk flow/nlc_top/views.tcl constraints/nlc_top_func.sdc \
+$(eval $(call stamp,views-top-timing,scripts/handoff.mk flow/nlc_top/views.tcl flow/scripts/corner_liberty.tcl constraints/nlc_top_func.sdc \
   $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(VIEW_CORNERS:%=$(TILE_VIEWS)/nlc_tile_%.lib)))
 $(BUILD)/stamps/views-top-timing.sum: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TILE_VIEWS)/nlc_tile.lef
 

@@ -28,7 +28,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 # They come from the routed tile once it exists, else from the tile after its
 # clock tree, else from the placed one (right for the abstract, not for timing).
 TILE_VIEW_SOURCE ?= $(lastword $(BUILD)/nlc_tile/3_place.odb $(wildcard $(BUILD)/nlc_tile/4_cts.odb $(BUILD)/nlc_tile/6_final.odb))
-$(eval $(call stamp,tile-views,flow/nlc_tile/views.tcl constraints/nlc_tile_func.sdc $(TILE_VIEW_SOURCE)))
+$(eval $(call stamp,tile-views,flow/nlc_tile/views.tcl flow/scripts/corner_liberty.tcl constraints/nlc_tile_func.sdc $(TILE_VIEW_SOURCE)))
 
 $(TILE_VIEWS)/nlc_tile.lef: $(TILE_VIEW_SOURCE) $(BUILD)/stamps/tile-views.sum
 	mkdir -p $(TILE_VIEWS) $(TOP_LOGS)

@@ -12,14 +12,8 @@ read_db $source
 # Only this corner's Liberty is loaded: the kit's cells for the Vt flavors
 # in use and the tile's view of the same corner. The SRAMs have a typical
 # view only, which serves every corner with the SDC's 10% derate.
-source $platform/liberty_suppressions.tcl
-set dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach lib [[ord::get_db] getLibs] {
-  if {![regexp {^asap7sc7p5t_28_([A-Z]+)_} [$lib getName] -> flavor]} continue
-  dict for {group date} $dates {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_$date.lib*]
-  }
-}
+source flow/scripts/corner_liberty.tcl
+read_corner_liberty $platform $corner
 read_liberty $tile_views/nlc_tile_$corner.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
