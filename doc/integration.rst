@@ -473,7 +473,9 @@ abstract, so they are estimates.
      - 0.27% (1.9 mV)
      - ``VDD`` 60.6% (424 mV), ``VSS`` 53.5% (375 mV)
 
-The open items of the top, each listed in ``signoff/pending``:
+The flow has changed since that run at each open item below, and no
+sign-off has judged the changes yet. The open items of the top, each listed
+in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -514,11 +516,13 @@ The open items of the top, each listed in ``signoff/pending``:
        with.
    * - static IR drop
      - 60.6% against 2.0%, east of x = 45 um at most 65 mV
-     - The drop is in the head beside the ring SRAMs at the west edge, whose
-       grid has not been analysed yet.
+     - The head's spine rows had no M1 to M2 vias, and the head's grid was
+       too weak for its current. The current grid (Power grid, above) was
+       analysed at 2.95% and 5.01% on that layout, as an estimate.
    * - tile abstract
      - M5 obstruction differs from the delivered abstract
-     - The top's stages read a routing copy of the tile abstract.
+     - The top's stages read a routing copy of the tile abstract. The
+       tile's flow now delivers that abstract.
 
 Two checks covered only part of the design. The design-rule check ran on 126
 of the die's 630 windows, as the ``signoff`` command draws them, and found no

@@ -82,5 +82,5 @@ violations after 8 passes, against 153 in the last run, with most of them
 in the spine between x = 80 and 120 um. The keep-outs take 7% of the
 spine's sites, and with the slew repair's extra buffers the cells there
 stand closer than before. That record gives the diagnosis and the trials
-that followed. The round's keep-the-better logic did not run, since the
+that followed, after which the flow places no keep-outs again. The round's keep-the-better logic did not run, since the
 route was stopped before it.

@@ -62,4 +62,7 @@ At global route the closure run read 27 pins over the limit on estimated
 parasitics, 14 of them the inputs of ``axi_clk`` leaf buffers (355 to
 393 ps) on one net of the tree (``runs/2026-12-26-top-closure-run.rst``).
 The extra buffers also crowd the spine where the buses leave the head,
-which stopped the detailed route. No sign-off has judged the slew since.
+which stopped the detailed route. After the trials of that record the
+flow repairs with a margin of 25% and keeps the fanout limit, and at
+global route the trial read no pin over the limit. No sign-off has judged
+the slew since.

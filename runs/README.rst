@@ -226,6 +226,24 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 18
      - 3,406.7, 61.0% utilization
+   * - top-closure-run
+     - top, clean checkout of ``789e76d``
+     - detailed route, stopped after 8 passes
+     - -41.3 (global route)
+     - -92.0
+     - -7.1
+     - 0
+     - 3,690
+     - 3,569.6, 63.9% utilization
+   * - top-closure-run, trial without keep-outs, slew margin 25%
+     - top, from the closure run's scan stage
+     - global route, then 5 router passes
+     - -0.7 (global route)
+     - -0.7
+     - +10.5
+     - 0
+     - 1,220 after 5 passes
+     - 3,520.1, 63.0% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -234,4 +252,9 @@ its clock tree), ``nlc_tile_final.png`` (the routed tile of
 ``tile-hold-buffer-cells``), ``nlc_top_groute.png`` (the top after global
 route), ``nlc_top_spine_groute.png`` (the top after global route with the
 clone and clock pin changes), ``nlc_top_final.png`` (the final top of
-``release-to-gds``).
+``release-to-gds``), ``nlc_top_closure_groute.png`` (the top of
+``top-closure-run`` after global route, with the keep-outs under the
+spine's M5 straps), ``nlc_top_ir_head_before.png`` and
+``nlc_top_ir_head_analysis.png`` (the head's VDD drop of ``release-to-gds``
+to 424 mV, and the VSS drop of the new grid's analysis to 40 mV, in
+``top-ir-head-grid``).

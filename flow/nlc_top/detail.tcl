@@ -29,53 +29,6 @@ foreach inst [$block getInsts] {
 set spine_end [list [expr {[tcl::mathfunc::min {*}$spine_west] / double($dbu) - 3.0}] \
   [expr {([tcl::mathfunc::min {*}$spine_low] + [tcl::mathfunc::max {*}$spine_high]) / 2.0 / $dbu}]]
 
-# keep-out under the spine's M5 straps
-# The straps' via stacks close M3 over every rail that they cross, so a cell
-# under a strap gets its pins out on M2 only. In the last run the repairs
-# packed a bin under one strap pair at x 108 um from 0.40 to 0.95 of its
-# sites (28 pins per um2), and the router left 18 shorts there. The strips
-# reach two sites past the strap on each side and step around the locked
-# taps below the straps.
-set spine_bottom [tcl::mathfunc::min {*}$spine_low]
-set spine_top [tcl::mathfunc::max {*}$spine_high]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {LOCKED FIRM COVER} && ![[$inst getMaster] isBlock]} {
-    lappend locked [$inst getBBox]
-  }
-}
-set site [expr {round(0.054 * $dbu)}]
-set strips 0
-foreach supply {VDD VSS} {
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
-      if {[$wire yMin] < $spine_bottom || [$wire yMax] > $spine_top} continue
-      set x0 [expr {[$wire xMin] - 2 * $site}]
-      set x1 [expr {[$wire xMax] + 2 * $site}]
-      set cuts {}
-      foreach box $locked {
-        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= [$wire yMin] || [$box yMin] >= [$wire yMax]} continue
-        lappend cuts [list [$box yMin] [$box yMax]]
-      }
-      set y [$wire yMin]
-      foreach cut [lsort -integer -index 0 $cuts] {
-        lassign $cut low high
-        if {$low > $y} {
-          odb::dbBlockage_create $block $x0 $y $x1 $low
-          incr strips
-        }
-        set y [expr {max($y, $high)}]
-      }
-      if {$y < [$wire yMax]} {
-        odb::dbBlockage_create $block $x0 $y $x1 [$wire yMax]
-        incr strips
-      }
-    }
-  }
-}
-puts "Keep-outs under the spine's M5 straps: $strips"
-
 proc single_buffer {inst} {
   set master [$inst getMaster]
   return [expr {[$master getType] eq "CORE" && [string match BUF* [$master getName]]}]

@@ -42,13 +42,16 @@ report_worst_slack -min >> $reports/5_1_before_repair.txt
 report_tns >> $reports/5_1_before_repair.txt
 
 # The long spine nets are rerouted with detours once the repair buffers are
-# legalized, so their slew comes out higher than repair_design estimated. In
-# the last run the routed slew of the broadcast buses to the tiles was 1.18
-# (median) to 1.44 times the global-route estimate, and a margin of 20% on the
-# slew limit left 101 pins over it. A margin of 35% covers a ratio of 1.5.
+# legalized, so their slew comes out higher than repair_design estimated. The
+# routed slew of the broadcast buses to the tiles was 1.18 (median) to 1.44
+# times the global-route estimate, and a margin of 20% on the slew limit left
+# 101 pins over it. A margin of 25% covers a ratio of 1.33, and the ECO stage
+# repairs the rest on the routed wires. A trial at 35% took 472 long-wire
+# buffers here, lost 33 ps of setup and crowded the spine where the buses
+# leave the head.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 35
+repair_design -slew_margin 25
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 join_region_drivers
@@ -66,7 +69,7 @@ global_route -end_incremental \
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 35
+repair_design -slew_margin 25
 set_case_analysis 0 [get_ports scan_en]
 # Hold margin: the last clean-checkout run repaired with 5 ps and read
 # +4.4 ps at FF here, then -7.3 ps on the routed database, a loss of 11.7 ps

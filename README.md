@@ -115,8 +115,11 @@ Open:
     worst after the tree).
   - The tile abstract: the tile's flow writes the band-only abstract that
     the top reads.
-  - Slew and routing: see the closure run above. The keep-outs and the
-    slew margin of 35% are the next things to undo or trade.
+  - Slew and routing: the keep-outs and the slew margin of 35% that the
+    closure run tried crowded the spine. The flow now has no keep-outs and
+    a margin of 25%, which a trial from the closure run's scan stage took
+    to global route at -0.7 ps setup, +10.5 ps hold and 63.0% utilization
+    with no slew miss (`runs/2026-12-26-top-closure-run.rst`).
 - The `axi_clk` tree's second level stands in the spine at x = 120 um and
   drives its leaves in the head up to 116 um away (355 to 393 ps of slew at
   their inputs at global route).
