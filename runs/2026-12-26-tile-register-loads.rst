@@ -11,8 +11,9 @@ that the clone stage, the flow's load reports and ``make check-loads`` use
 reports are ``$(BUILD)/reports/load_report_3_place.txt`` and
 ``load_report_6_final.txt``, every datapath register with its count.
 
-It ran on the release build (``/var/cache/nlc-release/build``, the layout of
-``d34c17a``), from copies of both tile databases in a scratch build folder,
+It ran on the final tile of the last clean-checkout run
+(``runs/2026-12-25-release-to-gds.rst``, layout of ``d34c17a``, kept
+unchanged by the closure run), from copies of both tile databases in a scratch build folder,
 and took 18 s for both.
 
 .. list-table::

@@ -11,8 +11,9 @@ and reset) and the LMS bank (accumulators, snapshots, readout) sit beside the
 pipeline and have a row each. A register that matches no row, or more than
 one, stops the run.
 
-It ran on the release build (``/var/cache/nlc-release/build``, the layout of
-``d34c17a``), from copies of the final tile's database and SPEF in a scratch
+It ran on the final tile of the last clean-checkout run
+(``runs/2026-12-25-release-to-gds.rst``, layout of ``d34c17a``, kept
+unchanged by the closure run), from copies of the final tile's database and SPEF in a scratch
 build folder, and took 56 s.
 
 .. list-table::
