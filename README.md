@@ -58,9 +58,10 @@ lock judged.
 The design is not signed off, and release 1.0 is not declared. The tile is
 signed off: its whole sign-off on the current views gave SIGNOFF PASS with
 the lock judged, and `signoff run --release` gave "SIGNOFF PASS nlc_tile:
-28 passed". The top has no layout of the current flow. Its last routed
-database is the layout of `d34c17a`, whose sign-off stands above, and the
-hand-off views (`make views`) would come from it. Every miss of the top
+28 passed". The top has no routed layout of the current flow, so
+`make views` has not yet run on a final top of it. The best routed
+database of the top is the layout of `d34c17a`, whose sign-off stands
+above. Every miss of the top
 stands in `signoff/pending` with its best figure, its cause and the attempts
 made. The closure run's detailed route stood at 3,690 violations after 8
 passes and was stopped, because the slew repair's buffers and the keep-outs
