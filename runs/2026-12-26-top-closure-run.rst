@@ -224,6 +224,35 @@ of the spine, x 100 to 120 um, y 80 to 100 um, at the east end of the first
 tile column. Its bin at x = 100 um holds 77.6 um2 of cells in about 86 um2
 of rows at global route. So the trial routes three times better than the
 closure run and three times worse than the last run, and the rest is that
-one crowded spot: it is the next thing to relieve, by density there rather
-than by keep-outs along the whole spine. Not run: the trial's further
-passes, its ECO and any sign-off.
+one crowded spot. Not run: the trial's further passes, its ECO and any
+sign-off.
+
+In that square stood 48 of the spine's repeaters. Every scan net of a tile
+column put its repeaters at the same fractions of its length, so the
+nets of the east tiles stacked 48 BUFx12f cells in one 10 um bin at
+x = 110 um. ``flow/nlc_top/detail.tcl`` now spaces them at most 60 um
+apart, shifts each net's repeaters towards its source by a phase of its own
+(up to 17.5 um), and uses BUFx4f, since in functional mode these paths are
+false for setup. A fourth trial from the scan stage (8 threads) with that
+and the 25% margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 25% trial
+     - with the repeaters spread
+   * - spine buffers in the busiest 10 um bin
+     - 48
+     - 21
+   * - cells in the square x 100 to 120 um, y 80 to 91 um
+     - 153 um2
+     - 145 um2
+   * - setup SS, hold FF at global route
+     - -0.7 ps, +10.5 ps
+     - -6.1 ps, +6.4 ps
+   * - utilization at global route, slew misses
+     - 63.0%, 0
+     - 62.8%, 0
+
+The square is 5% lighter. It was not routed.

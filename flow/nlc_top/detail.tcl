@@ -109,12 +109,19 @@ if {[llength $stray]} {
 }
 
 # Along the spine the net gets a repeater every 80 um at most, since the
-# tile pins set no transition limit that would make repair buffer it.
+# tile pins set no transition limit that would make repair buffer it. In
+# functional mode these paths are false for setup, so a BUFx4f serves. The
+# nets of one tile column used to put their repeaters at the same x, and 48
+# BUFx12f cells stood in one 10 um bin of the spine at x = 110 um, where the
+# router then left most of its violations. So the repeaters stand at most
+# 60 um apart, and each net's are shifted towards its source by a phase of
+# its own, up to 17.5 um, which keeps every stretch under 80 um.
 set spine_x [lindex $spine_end 0]
 set spine_y [lindex $spine_end 1]
 set repeaters 0
+set index 0
 foreach load $spine_loads name $spine_names iterm $spine_pins {
-  set buffer [insert_buffer -load_pins [list $load] -buffer_cell BUFx12f_ASAP7_75t_L -location $spine_end \
+  set buffer [insert_buffer -load_pins [list $load] -buffer_cell BUFx4f_ASAP7_75t_L -location $spine_end \
     -buffer_name $name -net_name $name]
   set tile_x [expr {[[$iterm getBBox] xMin] / double($dbu)}]
   if {[$iterm isInputSignal]} {
@@ -125,14 +132,16 @@ foreach load $spine_loads name $spine_names iterm $spine_pins {
     set to $spine_x
     set load [get_pins -of_objects $buffer -filter "direction == input"]
   }
-  set count [expr {int(abs($to - $from) / 80.0)}]
+  set count [expr {int(ceil(abs($to - $from) / 60.0)) - 1}]
+  set phase [expr {($index % 8) * 2.5 * ($to > $from ? 1 : -1)}]
   for {set k $count} {$k >= 1} {incr k -1} {
-    set x [expr {$from + $k * ($to - $from) / ($count + 1.0)}]
-    set buffer [insert_buffer -load_pins [list $load] -buffer_cell BUFx12f_ASAP7_75t_L \
+    set x [expr {$from + $k * ($to - $from) / ($count + 1.0) - $phase}]
+    set buffer [insert_buffer -load_pins [list $load] -buffer_cell BUFx4f_ASAP7_75t_L \
       -location [list $x $spine_y] -buffer_name ${name}_$k -net_name ${name}_$k]
     set load [get_pins -of_objects $buffer -filter "direction == input"]
     incr repeaters
   }
+  incr index
 }
 puts "Scan nets of the tiles: [llength $stray] buffers taken off, [llength $spine_names] buffered at the spine's west end, $repeaters repeaters"
 
