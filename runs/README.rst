@@ -244,6 +244,15 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 1,220 after 5 passes
      - 3,520.1, 63.0% utilization
+   * - top-closure-run, trial with the spine repeaters spread
+     - top, from the closure run's scan stage
+     - global route
+     - -6.1 (global route)
+     - -15.4
+     - +6.4
+     - 0
+     - 
+     - 3,506.5, 62.8% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells

@@ -120,7 +120,12 @@ Open:
     closure run tried crowded the spine. The flow now has no keep-outs and
     a margin of 25%, which a trial from the closure run's scan stage took
     to global route at -0.7 ps setup, +10.5 ps hold and 63.0% utilization
-    with no slew miss (`runs/2026-12-26-top-closure-run.rst`).
+    with no slew miss. Its route left 1,220 violations after 5 passes,
+    1,074 of them in one square of the spine at x 100 to 120 um, where 48
+    spine repeaters stood in one bin. The repeaters are now spread and
+    smaller, which a last trial took to global route at -6.1 ps, +6.4 ps
+    and 62.8%, with that square 5% lighter; it was not routed
+    (`runs/2026-12-26-top-closure-run.rst`).
 - The `axi_clk` tree's second level stands in the spine at x = 120 um and
   drives its leaves in the head up to 116 um away (355 to 393 ps of slew at
   their inputs at global route).
