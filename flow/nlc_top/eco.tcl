@@ -23,7 +23,7 @@ proc step_done {name} {
 
 # parasitics of the routed wires
 # Nets that the repair changes get placement estimates and the rest keep
-# their extracted parasitics. With global-route estimates repair_design
+# their extracted parasitics. With global-route estimates the repair
 # stops on the scan enable's nets (RSZ-0074), whose guides on the routed
 # database reach only some of their pins.
 read_spef -corner slow $build/5_2_route.spef
@@ -62,7 +62,7 @@ set before [format "setup %.1f ps, hold %.1f ps, %d slew violations" $setup_befo
 set routed_violations [report_violations $reports/5_2_route_drc.rpt]
 puts "ECO input: $before, $routed_violations router violations"
 
-if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
+if {$setup_before >= 0 && $hold_before >= 0} {
   set outcome "no ECO: $before on the routed wires"
 } else {
   # cells and connections as routed
@@ -76,14 +76,12 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
   }
 
   # repair
-  # Slew first, then setup, and hold last so that its buffers stand. The
-  # scan enable's tree is under case analysis in the functional mode, where
-  # repair_design leaves it alone, so the design rules are repaired with the
-  # enable free. The margins are small because these are extracted wires.
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10
-  set_case_analysis 0 [get_ports scan_en]
-  step_done repair_design
+  # Setup first, and hold last so that its buffers stand. The margins are
+  # small because these are extracted wires. The design rules are not
+  # repaired here: in the run of 1d78ba3 repair_design put 25 buffers on 90
+  # long nets of the spine, whose route on the routed top then stood at
+  # 1,574 violations (880 shorts, most on M6 and M7 in the spine) for nine
+  # passes. The slew misses that remain stand in the sign-off's results.
   repair_timing -setup -setup_margin 2 -skip_last_gasp
   step_done repair_setup
   unset_dont_use [get_lib_cells */HB*]
