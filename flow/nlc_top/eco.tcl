@@ -82,7 +82,10 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   # long nets of the spine, whose route on the routed top then stood at
   # 1,574 violations (880 shorts, most on M6 and M7 in the spine) for nine
   # passes. The slew misses that remain stand in the sign-off's results.
-  repair_timing -setup -setup_margin 2 -skip_last_gasp
+  # Without a global route in this session, the removal of a buffer stops
+  # the repair with a crash in the global router's pin positions (signal 11
+  # in GlobalRouter::getPinGridPositions), so no buffer is removed.
+  repair_timing -setup -setup_margin 2 -skip_last_gasp -skip_buffer_removal
   step_done repair_setup
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin 3
