@@ -82,9 +82,17 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   # long nets of the spine, whose route on the routed top then stood at
   # 1,574 violations (880 shorts, most on M6 and M7 in the spine) for nine
   # passes. The slew misses that remain stand in the sign-off's results.
-  # Without a global route in this session, the removal of a buffer stops
-  # the repair with a crash in the global router's pin positions (signal 11
-  # in GlobalRouter::getPinGridPositions), so no buffer is removed.
+  # The database's callbacks report each change to the global router, and
+  # without a global route in this session the repair crashed there (signal
+  # 11 in GlobalRouter::getPinGridPositions on a buffer removal, and in
+  # GlobalRouter::addDirtyNet on a resize). The whole top is therefore
+  # routed globally first, with the settings of its global route. No buffer
+  # is removed, so that the repair stays local.
+  set_global_routing_layer_adjustment M2-M5 0.10
+  set_global_routing_layer_adjustment M6-M7 0.0
+  pin_access
+  global_route -allow_congestion
+  step_done "global route before repair"
   repair_timing -setup -setup_margin 2 -skip_last_gasp -skip_buffer_removal
   step_done repair_setup
   unset_dont_use [get_lib_cells */HB*]
