@@ -205,30 +205,32 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   }
   step_done detailed_route
 
-  # A rip-up round starts with another pass over the whole top, which can
-  # add violations elsewhere (the routed top's own round went from 4 to 18),
-  # so it runs only when the passes leave more than the routed database had.
-  if {$violations > $routed_violations} {
-    file copy -force $reports/5_3_eco_drc.rpt $reports/5_3_eco_drc_passes.rpt
-    set named [route_rounds::report_nets $reports/5_3_eco_drc.rpt]
-    foreach net $named {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO route: $violations violations, wires taken off [llength $named] named signal nets"
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 4 -verbose 1
-    set violations [detailed_route_num_drvs]
-    step_done "rip-up round"
-  }
-  if {![design_is_routed]} {
-    error "the ECO route left nets unrouted"
-  }
-  if {$violations > $routed_violations} {
-    write_db $build/5_3_eco_failed.odb
-    error "the ECO route ends with $violations router violations, against $routed_violations on the routed database, see $reports/5_3_eco_drc.rpt"
-  }
+  # No rip-up round follows: on the run of 1d78ba3 the round's first pass
+  # over the whole top took 1,574 violations to 11,038.
   set outcome "ECO cells [llength $changed], nets [llength $nets], router violations $violations (routed database $routed_violations)"
+  if {![design_is_routed] || $violations > $routed_violations} {
+    # The repaired database is kept for study, and the stage hands on the
+    # routed database unchanged, so that the sign-off judges a routed top.
+    # Its summary and log say so first.
+    write_db $build/5_3_eco_failed.odb
+    set outcome "ECO NOT APPLIED: the route of the changed nets left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $routed_violations on the routed database ($reports/5_3_eco_drc.rpt), so the routed database is handed on unchanged"
+    puts $outcome
+    file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+    file copy -force $build/5_2_route.spef $build/5_3_eco.spef
+    foreach file [list $build/5_3_eco.odb $build/5_3_eco.spef] {
+      file mtime $file [clock seconds]
+    }
+    set file [open $reports/5_2_route_summary.txt]
+    set routed_summary [read $file]
+    close $file
+    set file [open $reports/5_3_eco_summary.txt w]
+    puts $file $outcome
+    puts -nonewline $file $routed_summary
+    close $file
+    file copy -force $reports/5_2_route_timing.txt $reports/5_3_eco_timing.txt
+    file copy -force $reports/5_2_route_electrical.txt $reports/5_3_eco_electrical.txt
+    exit
+  }
 }
 puts $outcome
 write_db $build/5_3_eco.odb
