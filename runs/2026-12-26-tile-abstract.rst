@@ -45,3 +45,10 @@ The tile's sign-off on the new views passed (``SIGNOFF PASS nlc_tile: 27
 passed``, and 28 with ``--release``). The top's ``macros:lef/nlc_tile`` has
 not been judged again, since the closure run's top reached no sign-off
 (``runs/2026-12-26-top-closure-run.rst``).
+
+Release run
+-----------
+
+The release run's top was built on the delivered abstract, and its
+sign-off passed ``macros`` but for the pending row, which nothing failed
+under and which was then removed (``runs/2026-12-26-top-release-run.rst``).

@@ -11,10 +11,10 @@ that the clone stage, the flow's load reports and ``make check-loads`` use
 reports are ``$(BUILD)/reports/load_report_3_place.txt`` and
 ``load_report_6_final.txt``, every datapath register with its count.
 
-It ran on the final tile of the last clean-checkout run
-(``runs/2026-12-25-release-to-gds.rst``, layout of ``d34c17a``, kept
-unchanged by the closure run), from copies of both tile databases in a scratch build folder,
-and took 18 s for both.
+It ran in the release run (``runs/2026-12-26-top-release-run.rst``), in
+``make signoff`` from a clean checkout of ``abfecd1``, on the final tile
+(layout of ``d34c17a``, unchanged since), and took 24 s. It gave the same
+figures as a first run on copies of that tile in a scratch build folder.
 
 .. list-table::
    :header-rows: 1

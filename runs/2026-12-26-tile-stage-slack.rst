@@ -11,10 +11,10 @@ and reset) and the LMS bank (accumulators, snapshots, readout) sit beside the
 pipeline and have a row each. A register that matches no row, or more than
 one, stops the run.
 
-It ran on the final tile of the last clean-checkout run
-(``runs/2026-12-25-release-to-gds.rst``, layout of ``d34c17a``, kept
-unchanged by the closure run), from copies of the final tile's database and SPEF in a scratch
-build folder, and took 56 s.
+It ran in the release run (``runs/2026-12-26-top-release-run.rst``), in
+``make signoff`` from a clean checkout of ``abfecd1``, on the final tile
+(layout of ``d34c17a``, unchanged since), and took 74 s. It gave the same
+figures as a first run on copies of that tile in a scratch build folder.
 
 .. list-table::
    :header-rows: 1

@@ -256,3 +256,5 @@ and the 25% margin:
      - 62.8%, 0
 
 The square is 5% lighter. It was not routed.
+
+The release run (``runs/2026-12-26-top-release-run.rst``) routed this flow to 0 violations.

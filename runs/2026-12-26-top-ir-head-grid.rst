@@ -93,12 +93,61 @@ the denser M7. One or two M4 pins per net of each ring SRAM, where two
 SRAMs are stacked, get no via, since pdngen stops the two macro grids' M5
 short of that edge.
 
+Where the remaining drop lies
+-----------------------------
+
+Two further analyses of the same layout, with the same powers and feed
+points, split the final grid's drop by layer:
+
+.. list-table:: Analysis of the last layout, final grid and two probes
+   :header-rows: 1
+
+   * - Grid
+     - VDD, sign-off's power
+     - VSS, sign-off's power
+     - VDD, 5 mW and 2 mW
+     - VSS, 5 mW and 2 mW
+   * - final grid
+     - 2.95%
+     - 5.01%
+     - 1.63%
+     - 2.39%
+   * - and M7 straps of 1.2 um on 3.2 um over each ring SRAM
+     - 2.72%
+     - 4.45%
+     - 1.63%
+     - 2.26%
+   * - final grid, M8, M9, V7 and V8 without resistance (probe)
+     -
+     - 1.18%
+     -
+     - 1.18%
+
+With M8 and M9 taken as ideal, VSS falls from 5.01% to 1.18%, and the
+worst node is then no longer at the ring SRAMs. So about three quarters
+of the VSS drop lies in the lateral path on M8 and M9 from the ring
+SRAMs to the nearest VSS bumps, 45 to 60 um away across the
+checkerboard, and not in the vias or the SRAM straps. M8 and M9 are
+already 67% and 76% covered by the two nets, so they cannot widen much
+further. Denser M7 over the SRAMs, the only layer left below them
+with the same sheet resistance, gained 11% (4.45%) and would close M7
+over the ring columns to signals; it is not in the flow. At the
+requirements' power the best of these grids stays at 2.26% VSS, above
+the top's 2.0%.
+
 Result
 ------
 
 The closure run built the new grid (``runs/2026-12-26-top-closure-run.rst``),
 and ``check_power_grid`` found every shape of both nets connected at
 detailed placement.
-Its detailed route was stopped, so no sign-off has judged the new grid yet.
-The analysis above is this record's only figure after the fix, and the
-top's ``ir:drop`` stays open in ``signoff/pending``.
+Its detailed route was stopped. The release run
+(``runs/2026-12-26-top-release-run.rst``) routed a top with this grid, and
+its sign-off gave::
+
+    fail drop/VDD: 2.9051 % (at most 2), 20.3 mV at u_ring1.u_sram.u_low (4.396, 50.832)
+    fail drop/VSS: 4.936 % (at most 2), 34.6 mV at u_ring0.u_sram.u_low (4.396, 16.848)
+
+close to the analysis of the old layout (2.95% and 5.01%), at the same
+nodes. The drop fell from 60.6% and 53.5%, but the top's ``ir:drop``
+stays open in ``signoff/pending``.

@@ -84,3 +84,11 @@ spine's sites, and with the slew repair's extra buffers the cells there
 stand closer than before. That record gives the diagnosis and the trials
 that followed, after which the flow places no keep-outs again. The round's keep-the-better logic did not run, since the
 route was stopped before it.
+
+Release run
+-----------
+
+With no keep-outs, the 25% slew margin and the spine repeaters spread, the
+release run's detailed route reached 0 violations in 14 passes, and the
+sign-off's routing, DRC and LVS passed (``runs/2026-12-26-top-release-run.rst``). The routing and LVS rows
+left ``signoff/pending``.

@@ -96,3 +96,14 @@ Setup at SS is met at detailed placement (+5.9 ps) and after the tree
 (+13.4 ps) but not at global route (-41.3 ps on the ring paths above), and
 the closure run reached no sign-off (``runs/2026-12-26-top-closure-run.rst``).
 The setup items stay open in ``signoff/pending``.
+
+Release run
+-----------
+
+The release run (``runs/2026-12-26-top-release-run.rst``) read -6.1 ps at global route and -59.7 ps on the
+routed wires, at 11 ring paths (``u_ring3.stage1_shift[0]`` to
+``u_ring3.ring_word[91]``, capture clocked about 98 ps before launch). The
+scan paths of the last sign-off (-80.3 ps) and the output setup row are
+gone. The ECO stage's setup repair could not be routed, so the sign-off
+read the routed database: ``setup/func/SS: -0.059736 ns``, 11 of 12,138
+endpoints. The item stays open in ``signoff/pending``.

@@ -66,3 +66,14 @@ which stopped the detailed route. After the trials of that record the
 flow repairs with a margin of 25% and keeps the fanout limit, and at
 global route the trial read no pin over the limit. No sign-off has judged
 the slew since.
+
+Release run
+-----------
+
+The release run (``runs/2026-12-26-top-release-run.rst``) routed a top with the 25% margin and the fanout
+limit. Its sign-off read 39 pins over 320 ps at SS (worst 353.5 ps at
+``_18200_/Y``), 17 at TT and 23 at FF, against 101, 46 and 81 pins (worst
+423.3 ps) in the last sign-off. The ECO stage's design-rule repair on the
+routed wires put 25 buffers on 90 spine nets, whose route then stood at
+1,574 router violations, so the ECO stage now repairs timing only. The
+item stays open in ``signoff/pending``.

@@ -253,6 +253,15 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 
      - 3,506.5, 62.8% utilization
+   * - top-release-run
+     - top, clean checkout of ``1d78ba3`` to ``abfecd1``, sign-off at ``1395dbc``
+     - routed, ECO not applied, GDS, sign-off run at both levels
+     - -59.7 (sign-off)
+     - -363.4
+     - 0.0
+     - 0
+     - 0
+     - 3,442.5, 61.6% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -266,4 +275,5 @@ clone and clock pin changes), ``nlc_top_final.png`` (the final top of
 spine's M5 straps), ``nlc_top_ir_head_before.png`` and
 ``nlc_top_ir_head_analysis.png`` (the head's VDD drop of ``release-to-gds``
 to 424 mV, and the VSS drop of the new grid's analysis to 40 mV, in
-``top-ir-head-grid``).
+``top-ir-head-grid``), ``nlc_top_release.png`` (the final top of
+``top-release-run``).
