@@ -231,8 +231,9 @@ line past the block.
 
 The regions sit at the two ends of the middle channel between the second and
 third tile columns, and the bus runs between them down that channel, with
-repeaters where it crosses the spine. In the layout of the run named under
-Status the router took most of it on M3. The
+repeaters where it crosses the spine. In the layout of ``d34c17a``
+(``runs/2026-12-25-release-to-gds.rst``) the router took most of it on M3;
+the release run's layout was not read for this. The
 stages have no reset and no enable, so the bus keeps running through either
 reset of this block. Both stages are in the top's ``core_clk`` scan chains,
 so the bus does not pass while ``scan_en`` is high.
@@ -438,12 +439,12 @@ wherever they are read. ``make signoff`` runs ``make views`` after the sign-off.
 Status
 ------
 
-The block is not signed off. All figures in this section come from the run
-recorded in ``runs/2026-12-25-release-to-gds.rst``, the first ``make
-signoff`` of a clean checkout (layout of ``d34c17a``, sign-off of
-``0ffb546`` with the configuration of ``db2c5ff``). The top's figures rest
-partly on the SRAMs' typical-only models and on the tile's timing views and
-abstract, so they are estimates.
+The block is not signed off. All figures in this section come from the
+release run recorded in ``runs/2026-12-26-top-release-run.rst``: ``make
+signoff`` from a clean checkout, with the layout of the flow of ``abfecd1``
+and the sign-off of ``1395dbc``. The top's figures rest partly on the
+SRAMs' typical-only models and on the tile's timing views and abstract, so
+they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -452,30 +453,38 @@ abstract, so they are estimates.
      - ``nlc_tile``
      - ``nlc_top`` (estimates)
    * - sign-off verdict
-     - SIGNOFF PASS, 25 checks passed
-     - SIGNOFF OPEN, 21 passed, 7 open
+     - SIGNOFF PASS, 27 checks passed
+     - not signed off; the open items below
    * - worst setup slack at SS, func and shift
      - +16.5 ps, +7,429 ps
-     - -80.3 ps, +3,772 ps
+     - -59.7 ps, +6,548 ps
+   * - worst setup slack at FF, func and shift
+     - +174.9 ps, +7,638 ps
+     - +198.8 ps, +7,024 ps
+   * - worst hold slack at SS, func and shift
+     - +16.5 ps, +16.5 ps
+     - +7.3 ps, +7.3 ps
    * - worst hold slack at FF, func and shift
      - +8.9 ps, +8.8 ps
-     - -7.3 ps, -7.3 ps
+     - 0.0 ps (+0.02 ps), both modes
    * - flat timing with all eight tiles
      - 
-     - setup -179.4 ps at SS, hold -8.0 ps at FF
-   * - mean register clock arrival after the pin, SS and FF
+     - setup -59.7 ps at SS, hold -5.9 ps at FF; paths that end inside the
+       tiles +18.6 ps setup at SS, +13.5 ps hold at FF
+   * - mean port register clock arrival after the pin, SS and FF
      - 
-     - ``core_clk`` 368.7 ps and 228.8 ps, ``axi_clk`` 316.9 ps and 212.6 ps
+     - ``core_clk`` 382.0 ps and 237.9 ps, ``axi_clk`` 341.5 ps and 225.2 ps
    * - power, bench workload
      - 14.8 mW
-     - 232.0 mW, 210.6 mW of it in the tiles and SRAMs
+     - 232.8 mW, 210.6 mW of it in the tiles and SRAMs
    * - static IR drop
      - 0.27% (1.9 mV)
-     - ``VDD`` 60.6% (424 mV), ``VSS`` 53.5% (375 mV)
+     - ``VDD`` 2.91% (20.3 mV), ``VSS`` 4.94% (34.6 mV)
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
 
-The flow has changed since that run at each open item below, and no
-sign-off has judged the changes yet. The open items of the top, each listed
-in ``signoff/pending``:
+The open items of the top, each listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -484,45 +493,32 @@ in ``signoff/pending``:
      - Figure
      - Cause
    * - setup at SS
-     - -80.3 ps at 61 endpoints (``scan_in[13]`` to ``u_tile3/scan_in[1]``),
-       TNS -1,114 ps, and functional paths of ``u_kernel_ctrl`` down to
-       -50.6 ps
-     - The setup repair removed 14 spine repeaters under estimated
-       parasitics, which left 9 scan inputs of the east tiles with 150 to
-       303 um of wire after their last repeater.
-   * - output setup at SS
-     - -49.7 ps at 5 endpoints (``u_tile3/scan_out[1]`` to ``scan_out[13]``)
-     - the scan-out wires of the east tiles along the spine
-   * - hold at FF
-     - -7.3 ps at 7 endpoints, both modes
-     - Hold was +4.4 ps at global route, and no hold repair ran on the
-       routed wires.
-   * - flat timing
-     - setup -179.4 ps at SS, hold -8.0 ps at FF (``core_rst_n`` to
-       ``u_reset``), and +13.5 ps of hold at FF on paths that end inside the
-       tiles
-     - The first scan path above drives 229 um of wire into the tile's input
-       hold cell.
+     - -59.7 ps at 11 ring paths (``u_ring3.stage1_shift[0]`` to
+       ``u_ring3.ring_word[91]``), TNS -363.4 ps
+     - The capture registers are clocked about 98 ps before the launch
+       registers. The repair on the routed wires could not be routed.
+   * - port skew of ``core_clk``
+     - 59.9 ps at SS and 48.1 ps at TT against 47.05 ps, 2 and 1 of 455
+       port registers
+     - one late leaf, ``u_ring2.joined[93]`` at 441.9 ps against a mean of
+       382.0 ps at SS (FF passes)
    * - slew
-     - 101 pins over 320 ps at SS, worst 423.3 ps
-     - high-fanout nets in the spine, repaired on estimated parasitics only
-   * - port skew of ``core_clk`` at SS
-     - 54.1 ps against 47.05 ps, 92 of 454 port registers
-     - the earliest port register 54.1 ps before the mean (TT and FF pass)
-   * - routing and LVS
-     - 18 router violations (10 in the sign-off's check), 4 shorts
-     - All lie in one spot of 2 x 1 um in the spine (x 108 um, y 83 um),
-       where the router's rip-up round ended at 18 from the 4 it started
-       with.
+     - 39 pins over 320 ps at SS, worst 353.5 ps
+     - long spine nets, repaired on estimated parasitics before routing
    * - static IR drop
-     - 60.6% against 2.0%, east of x = 45 um at most 65 mV
-     - The head's spine rows had no M1 to M2 vias, and the head's grid was
-       too weak for its current. The current grid (Power grid, above) was
-       analysed at 2.95% and 5.01% on that layout, as an estimate.
-   * - tile abstract
-     - M5 obstruction differs from the delivered abstract
-     - The top's stages read a routing copy of the tile abstract. The
-       tile's flow now delivers that abstract.
+     - ``VDD`` 2.91%, ``VSS`` 4.94% against 2.0%
+     - The sign-off takes 10.9 mW per ring SRAM where the requirements take
+       5 mW (1.63% and 2.39% at 5 mW in analysis). Most of the VSS drop lies
+       on M8 and M9 between the ring SRAMs and the nearest VSS bumps.
+   * - flat timing
+     - setup -59.7 ps at SS, hold -5.9 ps at FF
+     - the ring path above, and ``adc_data[91]`` into
+       ``u_input_window.input_word[91]``, clocked 46.6 ps after the input
+       delay's reference register in the flat netlist
+
+For the chip: the ring paths and the input hold path lie inside the top, and
+the ports' budgets hold at both corners in the top's own sign-off. The
+figures of a later run replace these.
 
 Two checks covered only part of the design. The design-rule check ran on 126
 of the die's 630 windows, as the ``signoff`` command draws them, and found no

@@ -43,7 +43,14 @@ All times are of 2026-12-26, on 15 cores.
      - ECO stage with no rip-up round, handing on the routed database when
        its route leaves more violations than the routed database had
        (attempt 3, below); then the final stage, the sign-off at both
-       levels and the own checks.
+       levels and the own checks (first sign-off, below).
+   * - ``1395dbc``
+     - 11:14
+     - ``make signoff`` again with the pending rows that the first sign-off
+       left, on the same layout (every layout stage up to date): the
+       sign-off at both levels and the own checks (second sign-off,
+       below). ``signoff run --release`` of the top from 11:15 beside it,
+       and of the tile from 10:40.
 
 Global route
 ------------
@@ -283,3 +290,62 @@ registers, most loads of a datapath register 16``; top chain inputs 32
 of 32 reach only their own tile pin, and 8 of 8 tile scan enables follow
 ``scan_en``; ``LOAD REPORT: 2175 datapath registers, at most 16 loads, 338
 clones`` after placement and on the final tile.
+
+Sign-off, second run (``1395dbc``)
+----------------------------------
+
+The same layout and files, with ``signoff/pending`` as ``1395dbc`` left
+it. This is the run whose figures ``runs/signoff.csv`` holds.
+
+.. code-block:: text
+
+   tile-final               passed       1 s
+   tile-views               passed       0 s
+   signoff-tile             passed    1513 s
+   top-final                passed       1 s
+   signoff-top              passed    1733 s
+   flat-timing              FAILED     757 s
+   scan-shift               passed     214 s
+   xcheck                   passed      23 s
+   check-vt                 passed       5 s
+   check-loads              passed      14 s
+   check-utilization        passed      15 s
+   check-scan-paths         passed      10 s
+   check-scan-paths-negative passed      60 s
+   views                    passed       5 s
+   stage-slack              passed      84 s
+   stage-slack-negative     passed      15 s
+   load-report              passed      20 s
+   SIGNOFF PASS nlc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN nlc_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 16 passed, 1 failed
+
+The failed step is flat timing, with the figures of the first run. The
+views were up to date from the first run (5 s).
+
+Release runs
+------------
+
+``signoff run --release`` at each level, on the same files, each with an
+output folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL nlc_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's ``record`` failed because its run started before the second
+``make signoff`` had written this layout's figures to ``runs/signoff.csv``,
+so it compared them with the last sign-off's:
+
+.. code-block:: text
+
+   fail cell_area_um2: 3442.5, recorded as 3342.7 (within 66.9)
+   fail excepted_endpoints: 64, recorded as 0 (within 0.02)
+   fail exceptions: 3, recorded as 1 (within 0.02)
+   fail setup_slack_ns: -0.059736, recorded as -0.08031 (within 0.0188)
+   fail wire_length_um: 5.1497e+05, recorded as 4.9358e+05 (within 9.87e+03)
+
+The release run of the top was not repeated against the new record. Its
+other failures are the open items of ``signoff/pending``; in it macros,
+routing, LVS and DRC (2,285 s, 126 of 630 windows) passed.

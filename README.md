@@ -10,7 +10,7 @@ and keeps its coefficients tracking by sign-error LMS. Eight correction tiles
 in a top (`nlc_top`) that holds the sample history, four delay rings of two
 SRAMs each, the kernel store and the AXI4-Lite registers.
 
-![The placed top: the head with the kernel store and ring SRAMs at the west end, eight tiles in two rows around the spine, pass-through regions in the middle channel](runs/nlc_top_place.png)
+![The final top of the release run: the head with the kernel store and ring SRAMs at the west end, eight tiles in two rows around the spine, pass-through regions in the middle channel](runs/nlc_top_release.png)
 
 The specification is in `doc/`: *Boylebrook-NLC design plan* (`doc/plan.rst`),
 *Boylebrook-NLC interface* (`doc/interface.rst`, ports, registers and the
@@ -19,54 +19,103 @@ timing of every action) and *Boylebrook-NLC design review*
 
 ## Targets and results
 
-The figures below come from the last `make signoff` that reached sign-off at
-both levels, a clean checkout with the layout of commit `d34c17a` and the
-sign-off of `0ffb546` with the configuration of `db2c5ff`
-(`runs/2026-12-25-release-to-gds.rst`). It gave "SIGNOFF PASS nlc_tile: 25
-passed" and "SIGNOFF OPEN nlc_top (not signed off): 21 passed; open:
-macros, routing, ir, lvs, slack, clocks, electrical". The closure run of
-`789e76d` changed the top's grid, tree, constraints and placement, and its
-detailed route was stopped before sign-off
-(`runs/2026-12-26-top-closure-run.rst`); its flow figures stand in the
-column "Closure run". The tile's layout is the same in both, and its
-sign-off on the new views gave "SIGNOFF PASS nlc_tile: 27 passed" with the
-lock judged.
+The figures below come from the release run (`runs/2026-12-26-top-release-run.rst`):
+`make signoff` from a clean checkout with the locked limits beside it. The
+layout was made by the flow of commit `abfecd1`, and the sign-off of commit
+`1395dbc` judged it. It gave "SIGNOFF PASS nlc_tile: 27 passed" and "SIGNOFF
+OPEN nlc_top (not signed off)" (the verdict lines are in the record). The
+column "Last sign-off" gives the run before it
+(`runs/2026-12-25-release-to-gds.rst`, layout of `d34c17a`).
 
-| Target | Limit | Measured | Closure run | Source |
+| Target | Limit | Release run | Last sign-off | Source |
 |---|---|---|---|---|
 | Throughput | at least 8.5 GS/s | 8.5016 GS/s | 8.5016 GS/s | bench, `test=workload` |
 | Latency, input register to output register | exactly 16 cycles | 16 | 16 | bench, every run |
 | Bit-exact against the model | every port, every cycle | 12 of 12 runs pass | 12 of 12 | bench |
-| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; tile 100%, 100% | | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | | signoff mutants, default draw |
+| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; tile 100%, 100% | same | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | same | signoff mutants, default draw |
 | Tile cells | planned 26,000 | 25,400 (NUM_TERMS 4) | 25,400 | tile synthesis |
-| Top's own cells | planned 19,836 (first estimate 13,000) | 19,853 | 19,836 | top synthesis |
-| Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um | same (goal passes at the tile) | outline, fixed at RTL freeze (`054e06b`) |
-| Tile utilization | 60% | 60.2% placed, 65.6% final (ceiling 72%) | same layout | floorplan check, `make check-utilization` |
-| Top utilization of placeable area | 52% | 51.6% at floorplan, 59.9% final (ceiling 62.4%) | 56.7% placed, 63.9% at global route | floorplan check, `make check-utilization`; flow reports |
-| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -80.3 ps func (east tiles' scan inputs), +3,772 ps shift; flat -179.4 ps | top +13.4 ps after the tree, -41.3 ps at global route | whole `signoff run` at each level; `make flat-timing`; flow reports |
-| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top -7.3 ps in both modes (7 endpoints); flat -8.0 ps | top +3.1 ps after the tree, -7.1 ps at global route | whole `signoff run` at each level; `make flat-timing`; flow reports |
-| Port skew of core_clk at SS | 47.05 ps | 54.1 ps | port registers within 14.3 ps of the mean after the tree | sign-off clocks; flow reports |
+| Top's own cells | planned 19,836 (first estimate 13,000) | 19,819 in the sign-off's count | 19,853 | top synthesis |
+| Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, goals pass at both levels | same | outline, fixed at RTL freeze (`054e06b`) |
+| Tile utilization | 60% | 65.6% final (ceiling 72%) | same layout | `make check-utilization` |
+| Top utilization of placeable area | 52% | 61.6% final (ceiling 62.4%) | 59.9% | `make check-utilization` |
+| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -59.7 ps func (11 ring paths), +6,548 ps shift; flat -59.7 ps | top -80.3 ps, flat -179.4 ps | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top 0.0 ps (+0.02 ps) in both modes; flat -5.9 ps | top -7.3 ps, flat -8.0 ps | whole `signoff run` at each level; `make flat-timing` |
+| Port skew of core_clk | 47.05 ps | 59.9 ps at SS, 48.1 ps at TT (2 and 1 of 455 registers over); FF passes | 54.1 ps at SS (92 over) | sign-off clocks |
+| Slew | 320 ps | 39 pins over at SS, worst 353.5 ps | 101 pins, 423.3 ps | sign-off electrical |
 | Data path register loads, tile | at most 16 | 16 | 16 | `make check-loads` on the final tile |
-| SLVT share | at most 28% a level | 0% at both levels | | `make check-vt` on the final databases |
-| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 60.6% VDD, 53.5% VSS (232.0 mW) | top grid analysed at 2.95% VDD, 5.01% VSS (estimate) | whole `signoff run` at each level; `runs/2026-12-26-top-ir-head-grid.rst` |
-| Router violations, top | none | 18 | 3,690 after 8 passes, stopped | flow reports |
-| Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | | floorplan check, `make scan-shift` |
+| SLVT share | at most 28% a level | 0% at both levels | 0% | `make check-vt` on the final databases |
+| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (232.8 mW) | top 60.6%, 53.5% | whole `signoff run` at each level |
+| Router violations | none | 0 at both levels | top 18 | flow reports, sign-off routing |
+| DRC and LVS | pass | pass at both levels (the top's DRC on 126 of 630 windows) | top: 4 LVS shorts | sign-off drc, lvs |
+| Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | same | floorplan check, `make scan-shift` |
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The tile is
-signed off: its whole sign-off on the current views gave SIGNOFF PASS with
-the lock judged, and `signoff run --release` gave "SIGNOFF PASS nlc_tile:
-28 passed". The top has no routed layout of the current flow, so
-`make views` has not yet run on a final top of it. The best routed
-database of the top is the layout of `d34c17a`, whose sign-off stands
-above. Every miss of the top
-stands in `signoff/pending` with its best figure, its cause and the attempts
-made. The closure run's detailed route stood at 3,690 violations after 8
-passes and was stopped, because the slew repair's buffers and the keep-outs
-under the spine's M5 straps crowd the spine where the buses leave the head
-(`runs/2026-12-26-top-closure-run.rst`).
+The design is not signed off. Release 1.0 is declared below as a release
+that is not signed off.
+
+The tile is signed off: the release run's sign-off gave "SIGNOFF PASS
+nlc_tile: 27 passed" with the lock judged, and `signoff run --release`
+passed too. The top's routed layout has 0 router violations and passes
+the sign-off's routing, DRC and LVS, hold in both modes at both corners,
+the tile abstract, the levels and the goals. Its open items, each in
+`signoff/pending` with its figure, its cause and the attempts made:
+
+- Setup at SS in func mode, -59.7 ps at 11 ring paths
+  (`u_ring3.stage1_shift[0]` to `u_ring3.ring_word[91]`), whose capture
+  registers are clocked about 98 ps before their launch registers. It was
+  -6.1 ps at global route. The ECO stage's setup repair (11 cells resized,
+  2 cloned, +3.4 ps in its estimate) could not be routed on the routed top:
+  its route stood at 956 router violations against 0, so the stage handed
+  on the routed database unchanged. The scan-path misses of the last
+  sign-off are gone.
+- Port skew of `core_clk`: 59.9 ps at SS and 48.1 ps at TT against
+  47.05 ps, from one late leaf (`u_ring2.joined[93]` at 441.9 ps against a
+  mean of 382.0 ps).
+- Slew: 39 pins over 320 ps at SS, worst 353.5 ps, on routed spine nets.
+  The ECO stage's design-rule repair put 25 buffers on 90 spine nets whose
+  route stood at 1,574 violations, so the stage repairs timing only.
+- Static IR drop: 2.91% VDD and 4.94% VSS against the top's 2.0%. The
+  locked limits add 5 mW to each ring SRAM's own 5.9 mW, which makes it
+  10.9 mW where the requirements take 5 mW for IR analysis (1.63% and 2.39%
+  at 5 mW in analysis). Most of the VSS drop lies on M8 and M9 between the
+  ring SRAMs and the VSS bumps 45 to 60 um away
+  (`runs/2026-12-26-top-ir-head-grid.rst`).
+- Flat timing: setup -59.7 ps at SS (the ring path) and hold -5.9 ps at FF
+  (`adc_data[91]` to `u_input_window.input_word[91]`).
+
+## Release 1.0
+
+Release 1.0 is commit `1395dbc`: the layout of the flow of `abfecd1`
+(unchanged by `1395dbc`, which changes `signoff/pending` only), and the
+sign-off and own checks of `make signoff` on it. It is not signed off.
+`signoff run --release`, which admits no open item, gave:
+
+    SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL nlc_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run started before `make signoff` had written this
+layout's figures to `runs/signoff.csv`, so its `record` check compared them
+with the last sign-off's and failed; the other four are the open items
+under Status. The runs and the sign-off's verdict lines of `make signoff`
+stand in `runs/2026-12-26-top-release-run.rst`. The hand-off views come
+from that run's final databases, the best routed top so far.
+
+`make views` builds the hand-off views into `build/views/` (not committed):
+
+| View | Path | Tile | Top |
+|---|---|---|---|
+| layout | `build/views/NAME/NAME.gds` | yes | yes |
+| abstract | `build/views/NAME/NAME.lef` | yes | yes |
+| Liberty at SS, TT, FF | `build/views/NAME/NAME_SS.lib`, `_TT.lib`, `_FF.lib` | yes | yes |
+| netlist | `build/views/NAME/NAME.v` | yes | yes |
+| parasitics, one extraction for every corner | `build/views/NAME/NAME.spef` | yes | yes |
+| constraints, func and shift | `build/views/NAME/NAME_func.sdc`, `_shift.sdc` | yes | yes |
+
+NAME is `nlc_tile` or `nlc_top`. The release run built all of them (`make
+views` in `make signoff`, 274 s). *Boylebrook-NLC integration notes*
+(`doc/integration.rst`) describe them.
 
 RTL freeze is declared at commit `054e06b`. The outline is fixed with it
 (die 340.740 x 170.370 um, tile 69.606 x 79.920 um; *Boylebrook-NLC design
@@ -97,46 +146,29 @@ checks, each with a run on a bad input that must fail:
 
 Open:
 
-- The top's sign-off misses (`signoff/pending`), last judged on the layout
-  of `d34c17a`. The current flow answers each at its cause, and none of
-  the answers has been judged by a sign-off yet:
-  - Static IR drop 60.6%: the head's spine rows had no M1 to M2 vias, and
-    the grid was too weak for the head's 143 mA. The new grid analyses at
-    2.95% and 5.01% on that layout. The locked limits add 5 mW to each ring
-    SRAM's own power, which makes it 10.9 mW where the requirements take
-    5 mW for IR analysis (1.63% and 2.39% at 5 mW).
-  - Setup -80.3 ps and output setup -49.7 ps on the east tiles' scan paths:
-    setup on them is false in functional mode now, with its proof in
-    `make check-scan-paths`, and the spine's repeaters are kept. The ring
-    paths (-41.3 ps at global route in the closure run) are still open.
-  - Hold -7.3 ps at FF: the ECO stage now repairs on the routed wires and
-    routes the changed nets. A hold-only ECO on the last layout left 1
-    router violation against 18; the full repair has not been routed.
-  - Port skew 54.1 ps: the tree aligns the port registers by leaf (14.3 ps
-    worst after the tree).
-  - The tile abstract: the tile's flow writes the band-only abstract that
-    the top reads.
-  - Slew and routing: the keep-outs and the slew margin of 35% that the
-    closure run tried crowded the spine. The flow now has no keep-outs and
-    a margin of 25%, which a trial from the closure run's scan stage took
-    to global route at -0.7 ps setup, +10.5 ps hold and 63.0% utilization
-    with no slew miss. Its route left 1,220 violations after 5 passes,
-    1,074 of them in one square of the spine at x 100 to 120 um, where 48
-    spine repeaters stood in one bin. The repeaters are now spread and
-    smaller, which a last trial took to global route at -6.1 ps, +6.4 ps
-    and 62.8%, with that square 5% lighter; it was not routed
-    (`runs/2026-12-26-top-closure-run.rst`).
+- The top's sign-off misses under Status, each in `signoff/pending`.
+- `signoff run --release` of the top has not run against this layout's
+  recorded figures (see Release 1.0).
+- The ECO stage does not work on the routed top. In the release run three
+  attempts repaired 13 to 45 cells on the extracted wires, and the route of
+  their 40 to 103 nets, with every other net's wires kept, stood at 956 to
+  1,574 router violations against the routed database's 0 (shorts, most on
+  M6 and M7 in the spine and the head). The stage then hands on the routed
+  database unchanged and says "ECO NOT APPLIED" first in its summary
+  (`runs/2026-12-26-top-release-run.rst`).
 - The `axi_clk` tree's second level stands in the spine at x = 120 um and
   drives its leaves in the head up to 116 um away (355 to 393 ps of slew at
-  their inputs at global route).
-- The tile's view sets no transition limit at its input pins. In the last
-  layout 344 nets reached over 320 ps at a tile pin at SS (829 ps at
+  their inputs at global route in the closure run; not measured again on
+  the release run's layout).
+- The tile's view sets no transition limit at its input pins. In the
+  layout of `d34c17a` 344 nets reached over 320 ps at a tile pin at SS (829 ps at
   `u_tile0/feed_data[15]`), which only flat timing sees.
 - The top's design-rule check ran on 126 of the die's 630 windows, as the
   command draws them; the other windows were not checked.
 - The detailed route stops after a fixed number of passes (30 for the tile,
   16 for the top) and one short round of rip-up and reroute, whose result the
-  top keeps only when it has fewer violations than its input.
+  top keeps only when it has fewer violations than its input. The release
+  run's top reached 0 after 14 passes and needed no round.
 - Under another draw of mutants (`--seed 2`) the tile's control mutants reach
   15 of 20 (bar 14). The gating run adapts through valid gaps before its last
   read-back, which catches an accumulator that adds on invalid words. The five
