@@ -346,6 +346,15 @@ so it compared them with the last sign-off's:
    fail setup_slack_ns: -0.059736, recorded as -0.08031 (within 0.0188)
    fail wire_length_um: 5.1497e+05, recorded as 4.9358e+05 (within 9.87e+03)
 
-The release run of the top was not repeated against the new record. Its
-other failures are the open items of ``signoff/pending``; in it macros,
-routing, LVS and DRC (2,285 s, 126 of 630 windows) passed.
+The top's release run was then repeated on the same files from a clone of
+``596304e``, whose ``runs/signoff.csv`` holds this layout's figures
+(12 cores, 2026-12-26 12:28 to 12:57). Its ``record`` check passed, and the
+other four failures are the open items of ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL nlc_top (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+In both runs macros, routing, LVS and DRC (2,285 s and 1,817 s, 126 of
+630 windows) passed.
