@@ -90,17 +90,19 @@ the tile abstract, the levels and the goals. Its open items, each in
 Release 1.0 is commit `1395dbc`: the layout of the flow of `abfecd1`
 (unchanged by `1395dbc`, which changes `signoff/pending` only), and the
 sign-off and own checks of `make signoff` on it. It is not signed off.
-`signoff run --release`, which admits no open item, gave:
+`signoff run --release`, which admits no open item, gave at the tile and,
+run again once `runs/signoff.csv` held this layout's figures (commit
+`596304e`), at the top:
 
     SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL nlc_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL nlc_top (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release run started before `make signoff` had written this
-layout's figures to `runs/signoff.csv`, so its `record` check compared them
-with the last sign-off's and failed; the other four are the open items
-under Status. The runs and the sign-off's verdict lines of `make signoff`
-stand in `runs/2026-12-26-top-release-run.rst`. The hand-off views come
-from that run's final databases, the best routed top so far.
+The top's four failures are the open items under Status. Its first release
+run had started before `make signoff` wrote those figures, so its `record`
+check compared them with the last sign-off's and failed as well. The runs
+and the verdict lines of `make signoff` stand in
+`runs/2026-12-26-top-release-run.rst`. The hand-off views come from that
+run's final databases, the best routed top so far.
 
 `make views` builds the hand-off views into `build/views/` (not committed):
 
@@ -147,8 +149,6 @@ checks, each with a run on a bad input that must fail:
 Open:
 
 - The top's sign-off misses under Status, each in `signoff/pending`.
-- `signoff run --release` of the top has not run against this layout's
-  recorded figures (see Release 1.0).
 - The ECO stage does not work on the routed top. In the release run three
   attempts repaired 13 to 45 cells on the extracted wires, and the route of
   their 40 to 103 nets, with every other net's wires kept, stood at 956 to
