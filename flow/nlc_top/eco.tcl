@@ -76,12 +76,14 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   }
 
   # repair
-  # Setup first, and hold last so that its buffers stand. The margins are
-  # small because these are extracted wires. The design rules are not
-  # repaired here: in the run of 1d78ba3 repair_design put 25 buffers on 90
-  # long nets of the spine, whose route on the routed top then stood at
-  # 1,574 violations (880 shorts, most on M6 and M7 in the spine) for nine
-  # passes. The slew misses that remain stand in the sign-off's results.
+  # Slew first, then setup, and hold last so that its buffers stand. The
+  # scan enable's tree is under case analysis in the functional mode, where
+  # repair_design leaves it alone, so the design rules are repaired with the
+  # enable free. Every signal net is routed again below, which moves slack
+  # by a few ps either way, so setup and hold are repaired with 10 ps of
+  # margin. The hold margin also covers flat timing, whose hold on the top's
+  # input registers read 5.9 ps worse than the top's own analysis on the
+  # release run's layout.
   # The database's callbacks report each change to the global router, and
   # without a global route in this session the repair crashed there (signal
   # 11 in GlobalRouter::getPinGridPositions on a buffer removal, and in
@@ -93,12 +95,64 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   pin_access
   global_route -allow_congestion
   step_done "global route before repair"
-  repair_timing -setup -setup_margin 2 -skip_last_gasp -skip_buffer_removal
+  # far leaf sinks
+  # The tree builder left a few sinks 17 to 24 um from their leaf buffer,
+  # while other leaves of the same clock stand within a few um of them. On
+  # the release run's layout such a leaf made two port registers of core_clk
+  # late (u_ring2.joined[93] at 441.9 ps against a mean of 382.0 ps at SS).
+  # Each sink farther than 15 um from its buffer moves to the nearest leaf
+  # buffer of its clock where that is less than half as far. Clock gates'
+  # dummy loads (clkload*) stay, since they balance their leaf.
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_buffers [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> clock]} {
+      dict lappend leaf_buffers $clock $inst
+    }
+  }
+  set moved 0
+  foreach clock [dict keys $leaf_buffers] {
+    foreach buffer [dict get $leaf_buffers $clock] {
+      set leaf [[$buffer findITerm Y] getNet]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      foreach iterm [$leaf getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isOutputSignal] || [string match clkload* [$sink getName]]} continue
+        lassign [$sink getLocation] x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$distance <= 15 * $dbu} continue
+        set nearest $buffer
+        set nearest_distance $distance
+        foreach other [dict get $leaf_buffers $clock] {
+          lassign [$other getLocation] other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_distance < $nearest_distance} {
+            set nearest $other
+            set nearest_distance $other_distance
+          }
+        }
+        if {2 * $nearest_distance >= $distance} continue
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr moved
+        puts [format "ECO tree: %s from %s (%.1f um) to %s (%.1f um)" [$sink getName] \
+          [$buffer getName] [expr {double($distance) / $dbu}] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+      }
+    }
+  }
+  puts "ECO tree: $moved sinks moved to a nearer leaf"
+  step_done "far leaf sinks"
+
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  step_done repair_design
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
   step_done repair_setup
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin 3
+  repair_timing -hold -hold_margin 10
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 3
+  repair_timing -hold -hold_margin 10
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use [get_lib_cells */HB*]
   step_done repair_hold
@@ -123,8 +177,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   check_placement -verbose
   step_done legalization
 
-  # wires of every net that touches a new, resized or moved cell, or whose
-  # terminals changed (cloned drivers, removed buffers, swapped pins)
+  # cells and nets that the repair changed
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -148,40 +201,58 @@ if {$setup_before >= 0 && $hold_before >= 0} {
     }
   }
   set nets [lsort -unique $nets]
+  lassign [timing_misses] setup_estimate hold_estimate slew_estimate
+  puts [format "ECO: %d new, resized or moved cells, %d changed nets; estimated setup %.1f ps, hold %.1f ps, %d slew violations" \
+    [llength $changed] [llength $nets] $setup_estimate $hold_estimate $slew_estimate]
+
+  # wires off every signal net but the clock
+  # A route of the changed nets alone did not converge on the routed top in
+  # three attempts (956 to 1,574 violations left against 0): the router kept
+  # the unchanged nets' wires and found no legal way for the new ones
+  # through the spine. So every data net is routed again from the new
+  # guides, as the detailed route stage does. The clock nets keep their
+  # wires unless the repair changed them: with the clock routed again as
+  # well, the route reached 0 violations but the tree's branches came out
+  # up to 25 ps slower, which took setup at SS to -61.9 ps and hold at FF to
+  # -4.1 ps against the repair's estimate of +13.1 and +10.1 ps.
+  set changed_nets [dict create]
   foreach net $nets {
+    dict set changed_nets [$net getName] 1
+  }
+  set cleared 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
+      incr kept
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  lassign [timing_misses] setup_estimate hold_estimate slew_estimate
-  puts [format "ECO: %d new, resized or moved cells, %d nets to route again; estimated setup %.1f ps, hold %.1f ps, %d slew violations" \
-    [llength $changed] [llength $nets] $setup_estimate $hold_estimate $slew_estimate]
+  puts "ECO: wires taken off $cleared signal nets, $kept clock nets keep theirs"
   global_connect
 
-  # global route for the new wires
-  # The guides on the routed database do not reach every pin of the scan
-  # enable's nets, so an incremental global route from them stops the
-  # repair (GRT-0703). The whole top is routed again with the settings of
-  # its global route; the router keeps the wires of unchanged nets whatever
-  # their guides.
+  # global route
+  # with the settings of the global route stage
   set_global_routing_layer_adjustment M2-M5 0.10
   set_global_routing_layer_adjustment M6-M7 0.0
   pin_access
   global_route -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
   step_done global_route
 
-  # detailed route of the changed nets
-  # The router keeps the wires of every other net in its first three passes,
-  # but each of those passes still checks the whole top. It reads those
-  # wires back from the database, and where a wire ends exactly on the edge
-  # of a first-pass worker on top of the long M2 pin of a scan flip-flop's
-  # SE input, the worker past the edge finds no access point of that pin
-  # inside its box and the router stops (DRT-1231). This happens on the
-  # unchanged routed top too (net7018 and net7034). The wires of that net
-  # come off and the route starts again.
+  # detailed route
+  # 20 passes, where the first route of this top took 14, then one round of
+  # rip-up and reroute on the nets that any violations left name. An
+  # existing wire that ends on a worker's edge over a scan flip-flop's long
+  # SE pin stopped the router on the routed top (DRT-1231), and should not
+  # arise with every wire off. Should it arise, that net's wires come off and
+  # the route starts again.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {route_rounds::route $reports/5_3_eco_drc.rpt $build/logs/5_3_eco_maze.log 12 4 0} result]
+    set failed [catch {route_rounds::route $reports/5_3_eco_drc.rpt $build/logs/5_3_eco_maze.log 20 6 1} result]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
       set violations $result
@@ -205,15 +276,13 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   }
   step_done detailed_route
 
-  # No rip-up round follows: on the run of 1d78ba3 the round's first pass
-  # over the whole top took 1,574 violations to 11,038.
   set outcome "ECO cells [llength $changed], nets [llength $nets], router violations $violations (routed database $routed_violations)"
   if {![design_is_routed] || $violations > $routed_violations} {
     # The repaired database is kept for study, and the stage hands on the
     # routed database unchanged, so that the sign-off judges a routed top.
     # Its summary and log say so first.
     write_db $build/5_3_eco_failed.odb
-    set outcome "ECO NOT APPLIED: the route of the changed nets left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $routed_violations on the routed database ($reports/5_3_eco_drc.rpt), so the routed database is handed on unchanged"
+    set outcome "ECO NOT APPLIED: the route of the repaired top left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $routed_violations on the routed database ($reports/5_3_eco_drc.rpt), so the routed database is handed on unchanged"
     puts $outcome
     file copy -force $build/5_2_route.odb $build/5_3_eco.odb
     file copy -force $build/5_2_route.spef $build/5_3_eco.spef
