@@ -439,12 +439,12 @@ wherever they are read. ``make signoff`` runs ``make views`` after the sign-off.
 Status
 ------
 
-The block is not signed off. All figures in this section come from the
-release run recorded in ``runs/2026-12-26-top-release-run.rst``: ``make
-signoff`` from a clean checkout, with the layout of the flow of ``abfecd1``
-and the sign-off of ``1395dbc``. The top's figures rest partly on the
-SRAMs' typical-only models and on the tile's timing views and abstract, so
-they are estimates.
+The block is not signed off. All figures in this section come from the run
+of release 1.1 recorded in ``runs/2026-12-26-top-eco-reroute.rst``: ``make
+signoff`` from a clean checkout of ``0550485``, on the routed top of release
+1.0 through the ECO stage. The top's figures rest partly on the SRAMs'
+typical-only models and on the tile's timing views and abstract, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -457,26 +457,27 @@ they are estimates.
      - not signed off; the open items below
    * - worst setup slack at SS, func and shift
      - +16.5 ps, +7,429 ps
-     - -59.7 ps, +6,548 ps
+     - -51.5 ps, +6,555 ps
    * - worst setup slack at FF, func and shift
      - +174.9 ps, +7,638 ps
-     - +198.8 ps, +7,024 ps
+     - +223.5 ps, +7,030 ps
    * - worst hold slack at SS, func and shift
      - +16.5 ps, +16.5 ps
-     - +7.3 ps, +7.3 ps
+     - +9.4 ps, +9.4 ps
    * - worst hold slack at FF, func and shift
      - +8.9 ps, +8.8 ps
-     - 0.0 ps (+0.02 ps), both modes
+     - +8.5 ps, +4.2 ps
    * - flat timing with all eight tiles
      - 
-     - setup -59.7 ps at SS, hold -5.9 ps at FF; paths that end inside the
-       tiles +18.6 ps setup at SS, +13.5 ps hold at FF
+     - setup -51.5 ps at SS, hold -0.7 ps (func) and -7.1 ps (shift) at FF;
+       paths that end inside the tiles +18.6 ps setup at SS, +13.5 ps hold
+       at FF
    * - mean port register clock arrival after the pin, SS and FF
      - 
-     - ``core_clk`` 382.0 ps and 237.9 ps, ``axi_clk`` 341.5 ps and 225.2 ps
+     - ``core_clk`` 381.3 ps and 237.3 ps, ``axi_clk`` 342.0 ps and 225.3 ps
    * - power, bench workload
      - 14.8 mW
-     - 232.8 mW, 210.6 mW of it in the tiles and SRAMs
+     - 233.0 mW
    * - static IR drop
      - 0.27% (1.9 mV)
      - ``VDD`` 2.91% (20.3 mV), ``VSS`` 4.94% (34.6 mV)
@@ -493,31 +494,33 @@ The open items of the top, each listed in ``signoff/pending``:
      - Figure
      - Cause
    * - setup at SS
-     - -59.7 ps at 11 ring paths (``u_ring3.stage1_shift[0]`` to
-       ``u_ring3.ring_word[91]``), TNS -363.4 ps
-     - The capture registers are clocked about 98 ps before the launch
-       registers. The repair on the routed wires could not be routed.
+     - -51.5 ps at 3 endpoints in the head (``u_ring3.stage1_shift[1]`` to
+       ``u_ring3.ring_word[90]``), TNS -132.5 ps
+     - The ECO stage's new route of the data nets cost the head's long
+       paths more than its repair margin.
    * - port skew of ``core_clk``
-     - 59.9 ps at SS and 48.1 ps at TT against 47.05 ps, 2 and 1 of 455
-       port registers
-     - one late leaf, ``u_ring2.joined[93]`` at 441.9 ps against a mean of
-       382.0 ps at SS (FF passes)
+     - 56.3 ps at SS against 47.05 ps, 2 of 455 port registers (TT and FF
+       pass)
+     - one late branch, ``u_ring2.joined[93]`` at 437.6 ps against a mean
+       of 381.3 ps at SS
    * - slew
-     - 39 pins over 320 ps at SS, worst 353.5 ps
-     - long spine nets, repaired on estimated parasitics before routing
+     - 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps
+     - long spine nets, one of them left unbuffered by the ECO's repair and
+       routed longer
    * - static IR drop
      - ``VDD`` 2.91%, ``VSS`` 4.94% against 2.0%
      - The sign-off takes 10.9 mW per ring SRAM where the requirements take
        5 mW (1.63% and 2.39% at 5 mW in analysis). Most of the VSS drop lies
        on M8 and M9 between the ring SRAMs and the nearest VSS bumps.
    * - flat timing
-     - setup -59.7 ps at SS, hold -5.9 ps at FF
-     - the ring path above, and ``adc_data[91]`` into
-       ``u_input_window.input_word[91]``, clocked 46.6 ps after the input
-       delay's reference register in the flat netlist
+     - setup -51.5 ps at SS, hold -0.7 ps and -7.1 ps at FF
+     - the setup paths above, and two input ports (``adc_data[95]``,
+       ``scan_en``) whose input delay the flat netlist takes from a tile
+       register's clock pin 26 ps before the top's mean port register
+       arrival
 
-For the chip: the ring paths and the input hold path lie inside the top, and
-the ports' budgets hold at both corners in the top's own sign-off. The
+For the chip: the setup paths and the input hold paths lie inside the top,
+and the ports' budgets hold at both corners in the top's own sign-off. The
 figures of a later run replace these.
 
 Two checks covered only part of the design. The design-rule check ran on 126

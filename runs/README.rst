@@ -262,6 +262,15 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 0
      - 3,442.5, 61.6% utilization
+   * - top-eco-reroute
+     - top, ECO stage of ``0550485`` on the routed top of ``top-release-run``
+     - ECO stage routed (0 violations), GDS, sign-off run at both levels
+     - -51.5 (sign-off)
+     - -132.5
+     - +4.2
+     - 0
+     - 0
+     - 3,453.0, 61.8% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -276,4 +285,5 @@ spine's M5 straps), ``nlc_top_ir_head_before.png`` and
 ``nlc_top_ir_head_analysis.png`` (the head's VDD drop of ``release-to-gds``
 to 424 mV, and the VSS drop of the new grid's analysis to 40 mV, in
 ``top-ir-head-grid``), ``nlc_top_release.png`` (the final top of
-``top-release-run``).
+``top-release-run``), ``nlc_top_eco.png`` (the final top of
+``top-eco-reroute``).

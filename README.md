@@ -10,7 +10,7 @@ and keeps its coefficients tracking by sign-error LMS. Eight correction tiles
 in a top (`nlc_top`) that holds the sample history, four delay rings of two
 SRAMs each, the kernel store and the AXI4-Lite registers.
 
-![The final top of the release run: the head with the kernel store and ring SRAMs at the west end, eight tiles in two rows around the spine, pass-through regions in the middle channel](runs/nlc_top_release.png)
+![The final top of release 1.1: the head with the kernel store and ring SRAMs at the west end, eight tiles in two rows around the spine, pass-through regions in the middle channel](runs/nlc_top_eco.png)
 
 The specification is in `doc/`: *Boylebrook-NLC design plan* (`doc/plan.rst`),
 *Boylebrook-NLC interface* (`doc/interface.rst`, ports, registers and the
@@ -19,15 +19,15 @@ timing of every action) and *Boylebrook-NLC design review*
 
 ## Targets and results
 
-The figures below come from the release run (`runs/2026-12-26-top-release-run.rst`):
-`make signoff` from a clean checkout with the locked limits beside it. The
-layout was made by the flow of commit `abfecd1`, and the sign-off of commit
-`1395dbc` judged it. It gave "SIGNOFF PASS nlc_tile: 27 passed" and "SIGNOFF
-OPEN nlc_top (not signed off)" (the verdict lines are in the record). The
-column "Last sign-off" gives the run before it
-(`runs/2026-12-25-release-to-gds.rst`, layout of `d34c17a`).
+The figures below come from the run of release 1.1
+(`runs/2026-12-26-top-eco-reroute.rst`): `make signoff` from a clean
+checkout of `0550485` with the locked limits beside it, on the routed top of
+release 1.0 and the ECO stage of that commit. It gave "SIGNOFF PASS
+nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed off)". The
+column "Release 1.0" gives the run before it
+(`runs/2026-12-26-top-release-run.rst`, the same routed top without the ECO).
 
-| Target | Limit | Release run | Last sign-off | Source |
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|
 | Throughput | at least 8.5 GS/s | 8.5016 GS/s | 8.5016 GS/s | bench, `test=workload` |
 | Latency, input register to output register | exactly 16 cycles | 16 | 16 | bench, every run |
@@ -35,55 +35,87 @@ column "Last sign-off" gives the run before it
 | Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; tile 100%, 100% | same | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | same | signoff mutants, default draw |
 | Tile cells | planned 26,000 | 25,400 (NUM_TERMS 4) | 25,400 | tile synthesis |
-| Top's own cells | planned 19,836 (first estimate 13,000) | 19,819 in the sign-off's count | 19,853 | top synthesis |
+| Top's own cells | planned 19,836 (first estimate 13,000) | 19,819 in the sign-off's count | 19,819 | top synthesis |
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, goals pass at both levels | same | outline, fixed at RTL freeze (`054e06b`) |
 | Tile utilization | 60% | 65.6% final (ceiling 72%) | same layout | `make check-utilization` |
-| Top utilization of placeable area | 52% | 61.6% final (ceiling 62.4%) | 59.9% | `make check-utilization` |
-| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -59.7 ps func (11 ring paths), +6,548 ps shift; flat -59.7 ps | top -80.3 ps, flat -179.4 ps | whole `signoff run` at each level; `make flat-timing` |
-| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top 0.0 ps (+0.02 ps) in both modes; flat -5.9 ps | top -7.3 ps, flat -8.0 ps | whole `signoff run` at each level; `make flat-timing` |
-| Port skew of core_clk | 47.05 ps | 59.9 ps at SS, 48.1 ps at TT (2 and 1 of 455 registers over); FF passes | 54.1 ps at SS (92 over) | sign-off clocks |
-| Slew | 320 ps | 39 pins over at SS, worst 353.5 ps | 101 pins, 423.3 ps | sign-off electrical |
+| Top utilization of placeable area | 52% | 61.8% final (ceiling 62.4%) | 61.6% | `make check-utilization` |
+| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -51.5 ps func (3 paths in the head), +6,555 ps shift; flat -51.5 ps | top -59.7 ps, flat -59.7 ps | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +8.5 ps func, +4.2 ps shift; flat -0.7 ps func, -7.1 ps shift | top 0.0 ps, flat -5.9 ps | whole `signoff run` at each level; `make flat-timing` |
+| Port skew of core_clk | 47.05 ps | 56.3 ps at SS (2 of 455 registers over); 45.8 ps at TT and 40.1 ps at FF pass | 59.9 ps at SS, 48.1 ps at TT | sign-off clocks |
+| Slew | 320 ps | 58 pins over at SS (5 at TT and FF), worst 452.1 ps | 39 pins at SS, 353.5 ps | sign-off electrical |
 | Data path register loads, tile | at most 16 | 16 | 16 | `make check-loads` on the final tile |
 | SLVT share | at most 28% a level | 0% at both levels | 0% | `make check-vt` on the final databases |
-| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (232.8 mW) | top 60.6%, 53.5% | whole `signoff run` at each level |
-| Router violations | none | 0 at both levels | top 18 | flow reports, sign-off routing |
-| DRC and LVS | pass | pass at both levels (the top's DRC on 126 of 630 windows) | top: 4 LVS shorts | sign-off drc, lvs |
+| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW) | same | whole `signoff run` at each level |
+| Router violations | none | 0 at both levels | 0 | flow reports, sign-off routing |
+| DRC and LVS | pass | pass at both levels (the top's DRC on 126 of 630 windows) | pass | sign-off drc, lvs |
 | Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | same | floorplan check, `make scan-shift` |
 
 ## Status
 
-The design is not signed off. Release 1.0 is declared below as a release
-that is not signed off.
+The design is not signed off. Releases 1.0 and 1.1 are declared below as
+releases that are not signed off.
 
-The tile is signed off: the release run's sign-off gave "SIGNOFF PASS
+The tile is signed off: the sign-off of release 1.1 gave "SIGNOFF PASS
 nlc_tile: 27 passed" with the lock judged, and `signoff run --release`
-passed too. The top's routed layout has 0 router violations and passes
-the sign-off's routing, DRC and LVS, hold in both modes at both corners,
-the tile abstract, the levels and the goals. Its open items, each in
-`signoff/pending` with its figure, its cause and the attempts made:
+passed too. The top's final layout has 0 router violations and passes the
+sign-off's routing, DRC and LVS, hold in both modes at both corners, port
+skew at TT and FF, the tile abstract, the levels and the goals. Its open
+items, each in `signoff/pending` with its figure, its cause and the
+attempts made:
 
-- Setup at SS in func mode, -59.7 ps at 11 ring paths
-  (`u_ring3.stage1_shift[0]` to `u_ring3.ring_word[91]`), whose capture
-  registers are clocked about 98 ps before their launch registers. It was
-  -6.1 ps at global route. The ECO stage's setup repair (11 cells resized,
-  2 cloned, +3.4 ps in its estimate) could not be routed on the routed top:
-  its route stood at 956 router violations against 0, so the stage handed
-  on the routed database unchanged. The scan-path misses of the last
-  sign-off are gone.
-- Port skew of `core_clk`: 59.9 ps at SS and 48.1 ps at TT against
-  47.05 ps, from one late leaf (`u_ring2.joined[93]` at 441.9 ps against a
-  mean of 382.0 ps).
-- Slew: 39 pins over 320 ps at SS, worst 353.5 ps, on routed spine nets.
-  The ECO stage's design-rule repair put 25 buffers on 90 spine nets whose
-  route stood at 1,574 violations, so the stage repairs timing only.
+- Setup at SS in func mode: -51.5 ps at 3 endpoints in the head
+  (`u_ring3.stage1_shift[1]` to `u_ring3.ring_word[90]`, and
+  `u_input_window.word_count[6]` to `u_ring2.ring_word[47]` at -51.4 ps).
+  The ECO stage repairs setup on the routed wires (+13.1 ps in its
+  estimate) and then routes every data net again, which cost the head's
+  long paths up to about 60 ps. Before the ECO the routed top had -59.7 ps
+  at 11 ring paths.
+- Port skew of `core_clk` at SS: 56.3 ps against 47.05 ps, 2 of 455 port
+  registers over (`u_ring2.joined[93]` at 437.6 ps against a mean of
+  381.3 ps, in the head's south-west corner).
+- Slew: 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps on a
+  spine net that the ECO's design-rule repair left alone and its new route
+  made longer. Before the ECO: 39 pins at SS, worst 353.5 ps.
 - Static IR drop: 2.91% VDD and 4.94% VSS against the top's 2.0%. The
   locked limits add 5 mW to each ring SRAM's own 5.9 mW, which makes it
   10.9 mW where the requirements take 5 mW for IR analysis (1.63% and 2.39%
   at 5 mW in analysis). Most of the VSS drop lies on M8 and M9 between the
   ring SRAMs and the VSS bumps 45 to 60 um away
   (`runs/2026-12-26-top-ir-head-grid.rst`).
-- Flat timing: setup -59.7 ps at SS (the ring path) and hold -5.9 ps at FF
-  (`adc_data[91]` to `u_input_window.input_word[91]`).
+- Flat timing: setup -51.5 ps at SS (the paths above), hold -0.7 ps in func
+  and -7.1 ps in shift at FF, both at input ports whose input delay the flat
+  netlist takes from a tile register's clock pin 26 ps before the top's
+  mean port register arrival.
+
+## Release 1.1
+
+Release 1.1 is commit `0550485`: release 1.0's routed top through the ECO
+stage of that commit, which repairs the routed wires and routes the data
+nets again (`runs/2026-12-26-top-eco-reroute.rst`), and the sign-off and
+own checks of `make signoff` on it. It is not signed off. `signoff run
+--release`, run after `make signoff` had written the figures to
+`runs/signoff.csv`, gave:
+
+    SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL nlc_top (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The top's failures are the open items under Status. The hand-off views
+come from this run's final databases, the best routed top so far.
+
+`make views` builds the hand-off views into `build/views/` (not committed):
+
+| View | Path | Tile | Top |
+|---|---|---|---|
+| layout | `build/views/NAME/NAME.gds` | yes | yes |
+| abstract | `build/views/NAME/NAME.lef` | yes | yes |
+| Liberty at SS, TT, FF | `build/views/NAME/NAME_SS.lib`, `_TT.lib`, `_FF.lib` | yes | yes |
+| netlist | `build/views/NAME/NAME.v` | yes | yes |
+| parasitics, one extraction for every corner | `build/views/NAME/NAME.spef` | yes | yes |
+| constraints, func and shift | `build/views/NAME/NAME_func.sdc`, `_shift.sdc` | yes | yes |
+
+NAME is `nlc_tile` or `nlc_top`. The run of release 1.1 built all of them
+(`make views` in `make signoff`, 226 s). *Boylebrook-NLC integration notes*
+(`doc/integration.rst`) describe them.
 
 ## Release 1.0
 
@@ -97,27 +129,11 @@ run again once `runs/signoff.csv` held this layout's figures (commit
     SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF FAIL nlc_top (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-The top's four failures are the open items under Status. Its first release
-run had started before `make signoff` wrote those figures, so its `record`
+The top's four failures were the open items of that layout. Its first
+release run had started before `make signoff` wrote those figures, so its `record`
 check compared them with the last sign-off's and failed as well. The runs
 and the verdict lines of `make signoff` stand in
-`runs/2026-12-26-top-release-run.rst`. The hand-off views come from that
-run's final databases, the best routed top so far.
-
-`make views` builds the hand-off views into `build/views/` (not committed):
-
-| View | Path | Tile | Top |
-|---|---|---|---|
-| layout | `build/views/NAME/NAME.gds` | yes | yes |
-| abstract | `build/views/NAME/NAME.lef` | yes | yes |
-| Liberty at SS, TT, FF | `build/views/NAME/NAME_SS.lib`, `_TT.lib`, `_FF.lib` | yes | yes |
-| netlist | `build/views/NAME/NAME.v` | yes | yes |
-| parasitics, one extraction for every corner | `build/views/NAME/NAME.spef` | yes | yes |
-| constraints, func and shift | `build/views/NAME/NAME_func.sdc`, `_shift.sdc` | yes | yes |
-
-NAME is `nlc_tile` or `nlc_top`. The release run built all of them (`make
-views` in `make signoff`, 274 s). *Boylebrook-NLC integration notes*
-(`doc/integration.rst`) describe them.
+`runs/2026-12-26-top-release-run.rst`. Release 1.1 replaces its layout.
 
 RTL freeze is declared at commit `054e06b`. The outline is fixed with it
 (die 340.740 x 170.370 um, tile 69.606 x 79.920 um; *Boylebrook-NLC design
@@ -149,17 +165,17 @@ checks, each with a run on a bad input that must fail:
 Open:
 
 - The top's sign-off misses under Status, each in `signoff/pending`.
-- The ECO stage does not work on the routed top. In the release run three
-  attempts repaired 13 to 45 cells on the extracted wires, and the route of
-  their 40 to 103 nets, with every other net's wires kept, stood at 956 to
-  1,574 router violations against the routed database's 0 (shorts, most on
-  M6 and M7 in the spine and the head). The stage then hands on the routed
-  database unchanged and says "ECO NOT APPLIED" first in its summary
-  (`runs/2026-12-26-top-release-run.rst`).
+- The ECO stage routes the repaired top to 0 violations, but only by
+  routing every data net again (the clock keeps its wires), since a route of
+  the changed nets alone did not converge in three attempts. That new route
+  moves the data paths' delays by more than the stage's 10 ps margins, so
+  one repair on the routed wires leaves setup and slew misses
+  (`runs/2026-12-26-top-eco-reroute.rst`). A second round of the stage was
+  not tried.
 - The `axi_clk` tree's second level stands in the spine at x = 120 um and
   drives its leaves in the head up to 116 um away (355 to 393 ps of slew at
   their inputs at global route in the closure run; not measured again on
-  the release run's layout).
+  the layouts of the releases).
 - The tile's view sets no transition limit at its input pins. In the
   layout of `d34c17a` 344 nets reached over 320 ps at a tile pin at SS (829 ps at
   `u_tile0/feed_data[15]`), which only flat timing sees.
@@ -167,8 +183,9 @@ Open:
   command draws them; the other windows were not checked.
 - The detailed route stops after a fixed number of passes (30 for the tile,
   16 for the top) and one short round of rip-up and reroute, whose result the
-  top keeps only when it has fewer violations than its input. The release
-  run's top reached 0 after 14 passes and needed no round.
+  top keeps only when it has fewer violations than its input. The top of
+  release 1.0 reached 0 after 14 passes and needed no round, and the ECO
+  stage's route of release 1.1 after 10 passes.
 - Under another draw of mutants (`--seed 2`) the tile's control mutants reach
   15 of 20 (bar 14). The gating run adapts through valid gaps before its last
   read-back, which catches an accumulator that adds on invalid words. The five
@@ -203,7 +220,7 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make tile-place` | the tile through detailed placement (`build/nlc_tile/3_place.odb`) |
 | `make tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, fill and GDS |
-| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the top's clock trees, routing, timing ECO on the routed database, fill and GDS |
+| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the top's clock trees, routing, the ECO stage on the routed database (repair and a new route of the data nets), fill and GDS |
 | `make top-place` | the top through detailed placement (`build/nlc_top/3_place.odb`) |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile and then the top, the own checks and the hand-off views (`scripts/signoff.sh`); it writes `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
