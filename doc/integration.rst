@@ -505,8 +505,8 @@ The open items of the top, each listed in ``signoff/pending``:
        of 381.3 ps at SS
    * - slew
      - 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps
-     - long spine nets, one of them left unbuffered by the ECO's repair and
-       routed longer
+     - long spine nets that the ECO's new route of the data nets made
+       longer
    * - static IR drop
      - ``VDD`` 2.91%, ``VSS`` 4.94% against 2.0%
      - The sign-off takes 10.9 mW per ring SRAM where the requirements take

@@ -92,10 +92,10 @@ path -51.5 ps.
 
 The slew misses rose at SS from 39 to 58 pins, and the worst from
 353.5 ps to 452.1 ps (``_22137_/B``). That net (``net5295``) is one
-``BUFx3`` driving 12 loads over 145 um of the spine. It read 340.9 ps on the
-routed database, yet the design-rule repair left it as it was (the same
-driver and loads in both databases), and its new route is longer; why the
-repair passed it over was not found. At TT and FF the misses fell from 17 and
+``BUFx3`` driving 12 loads over 145 um of the spine. On the routed
+database it met the limit, so the design-rule repair did not touch it, and
+its new route loads the driver with 60.9 fF against 43.6 fF before (read
+on both databases with their extracted parasitics). At TT and FF the misses fell from 17 and
 23 pins to 5 each.
 
 So a full route of the data nets shifts their delays by up to about 60 ps

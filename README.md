@@ -74,7 +74,7 @@ attempts made:
   registers over (`u_ring2.joined[93]` at 437.6 ps against a mean of
   381.3 ps, in the head's south-west corner).
 - Slew: 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps on a
-  spine net that the ECO's design-rule repair left alone and its new route
+  spine net that met the limit before the ECO and that the ECO's new route
   made longer. Before the ECO: 39 pins at SS, worst 353.5 ps.
 - Static IR drop: 2.91% VDD and 4.94% VSS against the top's 2.0%. The
   locked limits add 5 mW to each ring SRAM's own 5.9 mW, which makes it
