@@ -16,12 +16,13 @@ The stage ran twice on a copy of the release run's routed database
 checkout, on 14 threads. The second version is commit ``0550485``. Its
 result was then put into the release clone's build folder under the
 stage's new checksum, and ``make signoff`` ran from there (the final stage,
-both sign-offs and the own checks).
+both sign-offs and the own checks). A later commit corrects one comment
+of the stage's script, so a build at that commit runs the stage again.
 
 Runs
 ----
 
-All times are of 2026-12-26.
+All times are of 2026-12-26. Attempts 1 to 3 are those of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,8 @@ All times are of 2026-12-26.
      - setup -51.5 ps, hold +6.0 ps at FF, 58 slew misses
 
 Both attempts made the same repair, since the repair does not depend on
-the route that follows. The stage's log::
+the route that follows. The stage's log of attempt 5 (attempt 4 took the
+wires off all 24,829 signal nets)::
 
     ECO input: setup -59.7 ps, hold 0.0 ps, 41 slew violations, 0 router violations
     ECO tree: 10 sinks moved to a nearer leaf
@@ -59,11 +61,11 @@ Attempt 4
 ---------
 
 With the clock's wires taken off as well, the clock nets were routed again
-from the new guides, and the tree's upper branches came out slower: the
-stage ``clkbuf_3_0_0_core_clk_regs`` took 91.3 ps against 66.0 ps on the
-routed database, and ``clkbuf_1_0_0_core_clk_regs`` 47.9 ps against 35.2 ps.
-The launch clock of the input window's counter (``u_input_window.word_count``)
-then arrived 466 ps after the clock pin, and the worst path became
+from the new guides, and the tree's upper branches came out slower: on the
+late launch path the stage ``clkbuf_1_0_0_core_clk_regs`` took 47.9 ps
+against 35.2 ps on the routed database. The launch clock of the input
+window's counter (``u_input_window.word_count``) then arrived 466 ps after
+the clock pin, and the worst path became
 
 .. code-block:: text
 
@@ -75,11 +77,12 @@ and an input port's hold at FF fell to -4.1 ps (``scan_in[39]`` to
 Attempt 5
 ---------
 
-The clock arrivals match the routed database's within a few ps. The ring
+The clock arrivals at the tree's shared stages match the routed
+database's within 2 ps (``clkbuf_2_1_0_core_clk_regs`` at 274.3 ps in
+both, ``clkbuf_3_6_0_core_clk_regs`` at 1,185.0 against 1,183.3 ps). The ring
 paths of the release run improved (``u_ring3.stage1_shift[0]`` to
 ``u_ring3.ring_word[91]`` was -59.7 ps and is no longer among the three
-worst), and hold
-at FF rose from 0.0 to +6.0 ps. The data nets' new routes cost setup where
+worst), and hold at FF rose from 0.0 to +6.0 ps. The data nets' new routes cost setup where
 the estimate had none: the input window's counter path, which the release
 run's sign-off did not list among its 11 misses, reads -51.4 ps, and a ring
 path -51.5 ps.
@@ -94,9 +97,9 @@ The slew misses rose at SS from 39 to 58 pins, and the worst from
 353.5 ps to 452.1 ps (``_22137_/B``). That net (``net5295``) is one
 ``BUFx3`` driving 12 loads over 145 um of the spine. On the routed
 database it met the limit, so the design-rule repair did not touch it, and
-its new route loads the driver with 60.9 fF against 43.6 fF before (read
-on both databases with their extracted parasitics). At TT and FF the misses fell from 17 and
-23 pins to 5 each.
+its new route loads the driver with 60.9 fF against 43.6 fF before (read on both
+databases with their extracted parasitics). At TT and FF the misses fell
+from 17 and 23 pins to 5 each.
 
 So a full route of the data nets shifts their delays by up to about 60 ps
 against the repair's estimate on the old wires, in both directions. The

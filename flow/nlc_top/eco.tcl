@@ -212,9 +212,10 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   # through the spine. So every data net is routed again from the new
   # guides, as the detailed route stage does. The clock nets keep their
   # wires unless the repair changed them: with the clock routed again as
-  # well, the route reached 0 violations but the tree's branches came out
-  # up to 25 ps slower, which took setup at SS to -61.9 ps and hold at FF to
-  # -4.1 ps against the repair's estimate of +13.1 and +10.1 ps.
+  # well, the route reached 0 violations but the tree's upper branches came
+  # out slower (one stage 47.9 ps against 35.2 ps), which took setup at SS
+  # to -61.9 ps and hold at FF to -4.1 ps against the repair's estimate of
+  # +13.1 and +10.1 ps.
   set changed_nets [dict create]
   foreach net $nets {
     dict set changed_nets [$net getName] 1
