@@ -52,8 +52,10 @@ foreach flavor [dict keys $flavors] {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$date.lib*]
   }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+set macros {fakeregfile_128x64 fakeram7_64x256}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 elapsed "Liberty"
 
 # netlists
@@ -74,9 +76,77 @@ foreach tile $tiles {
 }
 elapsed "Parasitics"
 
+# port reference
+# In the flat netlist at_mean_arrival would take the tiles' registers into its
+# mean, while the top's sign-off sees the tiles and SRAMs as macros. The port
+# delays must count from the same register, so a copy of the SDC calls
+# at_top_mean_arrival instead.
+set references {}
+proc at_top_mean_arrival {name} {
+  set clock [sta::find_clock $name]
+  if {$clock eq "NULL"} {
+    error "at_top_mean_arrival: no clock named $name"
+  }
+  if {[$clock is_virtual] || ![$clock is_propagated]} {
+    error "at_top_mean_arrival: $name is not a propagated clock"
+  }
+  sta::worst_slack_cmd max
+
+  set latencies {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $::macros} continue
+    if {[lindex [split [sta::get_full_name $pin] /] 0] in $::tiles} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {[dict exists $found $name]} {
+      dict set latencies $pin [lindex [dict values [dict get $found $name]] 0]
+    }
+  }
+  set count [dict size $latencies]
+  if {$count == 0} {
+    error "at_top_mean_arrival: no register outside the tiles is clocked by $name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / $count}]
+
+  # nearest rising register
+  set ranked {}
+  foreach pin [dict keys $latencies] {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set time [lindex [dict values [dict get $rising $name]] 0]
+    lappend ranked [list [expr {abs($time - $mean)}] [sta::get_full_name $pin] $pin $time]
+  }
+  if {![llength $ranked]} {
+    error "at_top_mean_arrival: $name reaches every top register inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin time
+  dict set ::references $name [list $label [sta::time_sta_ui $time] [sta::time_sta_ui $mean] $count]
+  return [list -clock $name -reference_pin $pin]
+}
+
+set sdc constraints/nlc_top_$mode.sdc
+set file [open $sdc]
+set text [read $file]
+close $file
+if {[regexp {\mmean_clock_arrival\M} $text]} {
+  error "$sdc uses mean_clock_arrival, which this script does not restrict to the top's registers"
+}
+if {![regsub -all {\[at_mean_arrival\s} $text {[at_top_mean_arrival } text]} {
+  error "$sdc has no at_mean_arrival call"
+}
+set file [open $out/$session.sdc w]
+puts -nonewline $file $text
+close $file
+
 # constraints, with both clock trees propagated
 set ::clock_tree_built 1
-captured {read_sdc constraints/nlc_top_$mode.sdc}
+captured {read_sdc $out/$session.sdc}
+dict for {name reference} $references {
+  lassign $reference pin time mean count
+  puts [format "Port reference of %s: %s at %.1f ps, mean %.1f ps over %d top registers" $name $pin $time $mean $count]
+}
 elapsed "Constraints"
 
 # annotation
@@ -196,6 +266,10 @@ dict for {key slack} $split {
 }
 foreach line $watched {
   puts $result $line
+}
+dict for {name reference} $references {
+  lassign $reference pin time mean count
+  puts $result [format "reference %s %s %.1f %.1f %d" $name $pin $time $mean $count]
 }
 puts $result "warnings [llength $warnings]"
 foreach warning [lrange $warnings 0 9] {

@@ -8,7 +8,7 @@ tile_dir=$build/nlc_tile
 if [ -n "${FLAT_DEVELOPMENT:-}" ]; then
   tile_dir=$FLAT_DEVELOPMENT/nlc_tile
 fi
-out=$build/flat/negative
+out=${FLAT_OUT:-$build/flat}/negative
 broken=$out/nlc_tile
 mkdir -p "$broken"
 

@@ -111,6 +111,19 @@ for corner in SS FF; do
   done
 done
 
+# port reference of each session
+printf '\nPort reference (ps)\n'
+printf '%-6s %-6s %-8s %8s %8s %9s  %s\n' corner mode clock arrival mean registers pin
+for corner in SS FF; do
+  for mode in func shift; do
+    result=$out/${corner}_$mode.result
+    [ -s "$result" ] || continue
+    grep -q '^reference ' "$result" || fail "$corner $mode has no port reference"
+    awk -v corner=$corner -v mode=$mode '$1 == "reference" {
+      printf "%-6s %-6s %-8s %8.1f %8.1f %9d  %s\n", corner, mode, $2, $4, $5, $6, $3 }' "$result"
+  done
+done
+
 # The boundary budgets count from the mean clock arrival on each side, so
 # the tile's registers should be clocked at about the time of the top's.
 printf '\nMean clock arrival at the registers, func mode (ps)\n'
