@@ -1,5 +1,6 @@
 # nlc_top timing repair on the routed database
 source flow/nlc_top/load.tcl
+source flow/nlc_top/eco_procs.tcl
 source flow/scripts/route_rounds.tcl
 define_scenes
 set ::clock_tree_built 1
@@ -14,12 +15,6 @@ set block [ord::get_db_block]
 set_thread_count 14
 
 set step_start [clock seconds]
-proc step_done {name} {
-  global step_start
-  set now [clock seconds]
-  puts [format "ECO step %-22s %5d s" $name [expr {$now - $step_start}]]
-  set step_start $now
-}
 
 # parasitics of the routed wires
 # Nets that the repair changes get placement estimates and the rest keep
@@ -32,31 +27,6 @@ est::set_parasitics_src placement
 write_summary $reports/5_3_before_eco.txt {}
 step_done parasitics
 
-# worst setup (ps), worst hold of both modes (ps), slew violations
-proc timing_misses {} {
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  set slew [sta::max_slew_violation_count]
-  unset_case_analysis [get_ports scan_en]
-  set hold [expr {min($hold, [sta::worst_slack -min])}]
-  set_case_analysis 0 [get_ports scan_en]
-  return [list $setup $hold $slew]
-}
-
-proc net_terminals {net} {
-  set terminals [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]
-  return [lsort [concat $terminals [lmap bterm [$net getBTerms] {$bterm getName}]]]
-}
-
-proc report_violations {report} {
-  set file [open $report]
-  set count [regexp -all {violation type:} [read $file]]
-  close $file
-  return $count
-}
-
 lassign [timing_misses] setup_before hold_before slew_before
 set before [format "setup %.1f ps, hold %.1f ps, %d slew violations" $setup_before $hold_before $slew_before]
 set routed_violations [report_violations $reports/5_2_route_drc.rpt]
@@ -65,15 +35,7 @@ puts "ECO input: $before, $routed_violations router violations"
 if {$setup_before >= 0 && $hold_before >= 0} {
   set outcome "no ECO: $before on the routed wires"
 } else {
-  # cells and connections as routed
-  set routed [dict create]
-  foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  set routed_nets [dict create]
-  foreach net [$block getNets] {
-    dict set routed_nets [$net getName] [net_terminals $net]
-  }
+  lassign [routed_state] routed routed_nets
 
   # repair
   # Slew first, then setup, and hold last so that its buffers stand. The
@@ -158,49 +120,9 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   step_done repair_hold
   join_region_drivers
 
-  # legalization
-  # Cells that the repair left alone are locked, so only new and resized
-  # cells move and the routed wires of the rest stay valid.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {50 20}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_changed $routed
   step_done legalization
-
-  # cells and nets that the repair changed
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed $name] || [dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      lappend changed $inst
-    }
-  }
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      lappend nets $net
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_terminals $net]} {
-      lappend nets $net
-    }
-  }
-  set nets [lsort -unique $nets]
+  lassign [changed_since $routed $routed_nets] changed nets
   lassign [timing_misses] setup_estimate hold_estimate slew_estimate
   puts [format "ECO: %d new, resized or moved cells, %d changed nets; estimated setup %.1f ps, hold %.1f ps, %d slew violations" \
     [llength $changed] [llength $nets] $setup_estimate $hold_estimate $slew_estimate]
@@ -246,59 +168,15 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 
   # detailed route
   # 20 passes, where the first route of this top took 14, then one round of
-  # rip-up and reroute on the nets that any violations left name. An
-  # existing wire that ends on a worker's edge over a scan flip-flop's long
-  # SE pin stopped the router on the routed top (DRT-1231), and should not
-  # arise with every wire off. Should it arise, that net's wires come off and
-  # the route starts again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_rounds::route $reports/5_3_eco_drc.rpt $build/logs/5_3_eco_maze.log 20 6 1} result]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      set violations $result
-      break
-    }
-    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      error "ECO route: $result"
-    }
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin_name, which the design does not have"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "ECO route: no access point on $pin_name, wires of [$net getName] taken off, attempt [expr {$attempt + 1}]"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend nets $net
-    step_done "route attempt $attempt"
-  }
+  # rip-up and reroute on the nets that any violations left name
+  lassign [route_with_retries $reports/5_3_eco_drc.rpt $build/logs/5_3_eco_maze.log 20 6 1] violations cleared
+  set nets [concat $nets $cleared]
   step_done detailed_route
 
   set outcome "ECO cells [llength $changed], nets [llength $nets], router violations $violations (routed database $routed_violations)"
   if {![design_is_routed] || $violations > $routed_violations} {
-    # The repaired database is kept for study, and the stage hands on the
-    # routed database unchanged, so that the sign-off judges a routed top.
-    # Its summary and log say so first.
     write_db $build/5_3_eco_failed.odb
-    set outcome "ECO NOT APPLIED: the route of the repaired top left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $routed_violations on the routed database ($reports/5_3_eco_drc.rpt), so the routed database is handed on unchanged"
-    puts $outcome
-    file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-    file copy -force $build/5_2_route.spef $build/5_3_eco.spef
-    foreach file [list $build/5_3_eco.odb $build/5_3_eco.spef] {
-      file mtime $file [clock seconds]
-    }
-    set file [open $reports/5_2_route_summary.txt]
-    set routed_summary [read $file]
-    close $file
-    set file [open $reports/5_3_eco_summary.txt w]
-    puts $file $outcome
-    puts -nonewline $file $routed_summary
-    close $file
-    file copy -force $reports/5_2_route_timing.txt $reports/5_3_eco_timing.txt
-    file copy -force $reports/5_2_route_electrical.txt $reports/5_3_eco_electrical.txt
+    hand_on_input 5_2_route 5_3_eco "ECO NOT APPLIED: the route of the repaired top left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $routed_violations on the routed database ($reports/5_3_eco_drc.rpt), so the routed database is handed on unchanged"
     exit
   }
 }
