@@ -45,32 +45,68 @@ foreach pin [concat [get_fanout -flat -endpoints_only -from $inputs] [get_fanin 
 puts "Skew: [dict size $port_registers] port registers keep their clock"
 step_done "port registers"
 
+# The scan input's hold is left to the hold repair below, which buffers
+# the short hop from the chain's previous register.
+proc register_room {cell} {
+  set name [get_full_name $cell]
+  set room 1e9
+  foreach mode {func shift} {
+    if {$mode eq "shift"} {
+      unset_case_analysis [get_ports scan_en]
+    }
+    foreach {pins property} [list [get_pins -quiet $name/Q*] slack_max [get_pins -quiet $name/D] slack_min] {
+      foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack]} {
+          set room [expr {min($room, $slack)}]
+        }
+      }
+    }
+    if {$mode eq "shift"} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
+  }
+  return $room
+}
+
+proc scan_hold {cell} {
+  set name [get_full_name $cell]
+  unset_case_analysis [get_ports scan_en]
+  set slack [expr {min([get_property [get_pins $name/SI] slack_min], [get_property [get_pins $name/SE] slack_min])}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $slack
+}
+
 # late port registers
 # The tree's west half reaches the south-west corner of the head last, and
 # two of its port registers stand more than the specification's port skew
-# (5% of the period, 47.05 ps at SS) after the mean of all registers. The
+# (5% of the period, 47.05 ps at SS) after the mean of core_clk's registers. The
 # clock buffers on the path of the latest port register are tried one size
 # up, one at a time, and the change that brings the latest port register
 # closest to the mean is kept, until it lies within the skew less the
 # margin. Late arrivals at the slow corner stand in for the sign-off's
-# midpoint of early and late, which they exceed, so the step errs on the
-# safe side.
+# midpoint of early and late, and lie at least as far from the mean.
 set margin 10.0
+set buffer_cell BUFx2_ASAP7_75t_L
 set port_skew_target [expr {47.05 - $margin}]
 set upsize {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 proc late_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
-proc latest_port_register {} {
-  global port_registers register_clock_pins
+proc mean_arrival {} {
+  global register_clock_pins
   set total 0.0
   foreach pin $register_clock_pins {
     set total [expr {$total + [late_arrival $pin]}]
   }
-  set mean [expr {$total / [llength $register_clock_pins]}]
+  return [expr {$total / [llength $register_clock_pins]}]
+}
+proc latest_port_register {} {
+  global core_port_registers
+  set mean [mean_arrival]
   set latest ""
   set deviation -1e9
-  foreach name [dict keys $port_registers] {
+  foreach name [dict keys $core_port_registers] {
     set arrival [late_arrival $name/CLK]
     if {$arrival - $mean > $deviation} {
       set deviation [expr {$arrival - $mean}]
@@ -80,15 +116,15 @@ proc latest_port_register {} {
   return [list $latest $deviation]
 }
 set register_clock_pins {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
+set core_port_registers [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![[$inst getMaster] isBlock]} {
     lappend register_clock_pins [get_full_name $pin]
-  }
-}
-foreach name [dict keys $port_registers] {
-  if {[get_pins -quiet $name/CLK] eq ""} {
-    dict unset port_registers $name
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $port_registers $name]} {
+      dict set core_port_registers $name 1
+    }
   }
 }
 lassign [latest_port_register] latest deviation
@@ -127,6 +163,31 @@ while {$deviation > $port_skew_target && $resized < 4} {
   lassign [latest_port_register] latest deviation
 }
 puts [format "Port skew: %d clock buffers resized, latest port register %s %.1f ps after the mean" $resized $latest $deviation]
+
+# early port registers
+# A port register more than the skew less the margin before the mean gets
+# BUFx2 cells in front of its clock pin, as the capture registers below do.
+set mean [mean_arrival]
+set delayed 0
+foreach name [dict keys $core_port_registers] {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set cell [get_cells $name]
+  set chain 0
+  while {$mean - [late_arrival $name/CLK] > $port_skew_target && $chain < 3
+         && [register_room $cell] >= $margin + 15.0} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list "$name/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name skew_buffer -net_name skew_clock
+    incr chain
+    incr delayed
+  }
+  if {$chain} {
+    puts [format "Port skew: %s delayed by %d buffers, %.1f ps before the mean" $name $chain \
+      [expr {$mean - [late_arrival $name/CLK]}]]
+  }
+}
+puts "Port skew: $delayed buffers ahead of early port registers"
 step_done "port skew"
 
 # capture clocks delayed
@@ -139,40 +200,7 @@ step_done "port skew"
 # buffer at a time until the endpoint has the margin, and stops before the
 # setup of the register's own outputs or the hold of its data input, in
 # either mode, would come within the margin.
-set buffer_cell BUFx2_ASAP7_75t_L
 set max_chain 8
-
-# The scan input's hold is left to the hold repair below, which buffers
-# the short hop from the chain's previous register.
-proc register_room {cell} {
-  set name [get_full_name $cell]
-  set room 1e9
-  foreach mode {func shift} {
-    if {$mode eq "shift"} {
-      unset_case_analysis [get_ports scan_en]
-    }
-    foreach {pins property} [list [get_pins -quiet $name/Q*] slack_max [get_pins -quiet $name/D] slack_min] {
-      foreach pin $pins {
-        set slack [get_property $pin $property]
-        if {[string is double -strict $slack]} {
-          set room [expr {min($room, $slack)}]
-        }
-      }
-    }
-    if {$mode eq "shift"} {
-      set_case_analysis 0 [get_ports scan_en]
-    }
-  }
-  return $room
-}
-
-proc scan_hold {cell} {
-  set name [get_full_name $cell]
-  unset_case_analysis [get_ports scan_en]
-  set slack [expr {min([get_property [get_pins $name/SI] slack_min], [get_property [get_pins $name/SE] slack_min])}]
-  set_case_analysis 0 [get_ports scan_en]
-  return $slack
-}
 
 # endpoints first, since the paths go stale as the netlist changes
 set endpoints {}
