@@ -440,11 +440,11 @@ Status
 ------
 
 The block is not signed off. All figures in this section come from the run
-of release 1.1 recorded in ``runs/2026-12-26-top-eco-reroute.rst``: ``make
-signoff`` from a clean checkout of ``0550485``, on the routed top of release
-1.0 through the ECO stage. The top's figures rest partly on the SRAMs'
-typical-only models and on the tile's timing views and abstract, so they are
-estimates.
+of release 1.2 recorded in ``runs/2026-12-26-top-skew.rst``: ``make
+signoff`` from a clean checkout of ``16fffd3``, on the routed top of release
+1.1 through the second stage on the routed database. The top's figures rest
+partly on the SRAMs' typical-only models and on the tile's timing views and
+abstract, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -457,30 +457,28 @@ estimates.
      - not signed off; the open items below
    * - worst setup slack at SS, func and shift
      - +16.5 ps, +7,429 ps
-     - -51.5 ps, +6,555 ps
+     - +17.7 ps, +6,560 ps
    * - worst setup slack at FF, func and shift
      - +174.9 ps, +7,638 ps
-     - +223.5 ps, +7,030 ps
+     - +190.8 ps, +7,029 ps
    * - worst hold slack at SS, func and shift
      - +16.5 ps, +16.5 ps
-     - +9.4 ps, +9.4 ps
+     - +13.1 ps, +13.1 ps
    * - worst hold slack at FF, func and shift
      - +8.9 ps, +8.8 ps
-     - +8.5 ps, +4.2 ps
+     - +1.1 ps, +1.1 ps
    * - flat timing with all eight tiles
      - 
-     - setup -51.5 ps at SS, hold -0.7 ps (func) and -7.1 ps (shift) at FF;
-       paths that end inside the tiles +18.6 ps setup at SS, +13.5 ps hold
-       at FF
+     - FLAT PASS: setup +17.7 ps at SS, hold +1.1 ps at FF in both modes; paths that end inside the tiles +18.6 ps setup at SS, +13.5 ps hold at FF
    * - mean port register clock arrival after the pin, SS and FF
      - 
-     - ``core_clk`` 381.3 ps and 237.3 ps, ``axi_clk`` 342.0 ps and 225.3 ps
+     - ``core_clk`` 378.5 ps and 237.8 ps, ``axi_clk`` 342.0 ps and 225.3 ps
    * - power, bench workload
      - 14.8 mW
      - 233.0 mW
    * - static IR drop
      - 0.27% (1.9 mV)
-     - ``VDD`` 2.91% (20.3 mV), ``VSS`` 4.94% (34.6 mV)
+     - ``VDD`` 2.91%, ``VSS`` 4.94%
    * - router violations, DRC, LVS
      - 0, pass, pass
      - 0, pass, pass
@@ -493,18 +491,8 @@ The open items of the top, each listed in ``signoff/pending``:
    * - Item
      - Figure
      - Cause
-   * - setup at SS
-     - -51.5 ps at 3 endpoints in the head (``u_ring3.stage1_shift[1]`` to
-       ``u_ring3.ring_word[90]``), TNS -132.5 ps
-     - The ECO stage's new route of the data nets cost the head's long
-       paths more than its repair margin.
-   * - port skew of ``core_clk``
-     - 56.3 ps at SS against 47.05 ps, 2 of 455 port registers (TT and FF
-       pass)
-     - one late branch, ``u_ring2.joined[93]`` at 437.6 ps against a mean
-       of 381.3 ps at SS
    * - slew
-     - 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps
+     - 58 pins over at SS (5 at TT and FF), worst 452.1 ps
      - long spine nets that the ECO's new route of the data nets made
        longer
    * - static IR drop
@@ -512,16 +500,11 @@ The open items of the top, each listed in ``signoff/pending``:
      - The sign-off takes 10.9 mW per ring SRAM where the requirements take
        5 mW (1.63% and 2.39% at 5 mW in analysis). Most of the VSS drop lies
        on M8 and M9 between the ring SRAMs and the nearest VSS bumps.
-   * - flat timing
-     - setup -51.5 ps at SS, hold -0.7 ps and -7.1 ps at FF
-     - the setup paths above, and two input ports (``adc_data[95]``,
-       ``scan_en``) whose input delay the flat netlist takes from a tile
-       register's clock pin 26 ps before the top's mean port register
-       arrival
 
-For the chip: the setup paths and the input hold paths lie inside the top,
-and the ports' budgets hold at both corners in the top's own sign-off. The
-figures of a later run replace these.
+For the chip: the ports' budgets and port skew hold at every corner in the
+top's own sign-off and in flat timing. The worst hold slack at FF inside
+the top is small (+1.1 ps), on a path of the coefficient delay line.
+The figures of a later run replace these.
 
 Two checks covered only part of the design. The design-rule check ran on 126
 of the die's 630 windows, as the ``signoff`` command draws them, and found no

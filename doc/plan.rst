@@ -220,6 +220,19 @@ higher, and an earlier set gets buffers in front until it is within 15 ps at
 SS. The output bus and pass-through stage A take two buffers a leaf this
 way, and the mean moves by less than 4 ps.
 
+On the routed top the tree's west half still reaches its last level 60 to
+110 ps after the east half, and two stages on the routed database correct
+what that leaves. The ring and window paths that start in the head and end
+at feed registers at the east end of the spine lose that time, while those
+feed registers have several hundred ps of setup slack at their outputs and
+of hold slack at their data inputs. So each feed register that misses setup
+gets a chain of BUFx2 cells in front of its clock pin, three to five of them
+(about 13 ps each at SS), and the hold repair that follows buffers its scan
+input. In the head's south-west corner the port registers on the branch of
+``clkbuf_5_0_0_core_clk_regs`` came out too late for the port skew limit, so
+the BUFx12 cells of that branch at levels 2, 3 and 5 are one size up
+(BUFx16f).
+
 Resets
 ------
 

@@ -271,6 +271,15 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 0
      - 3,453.0, 61.8% utilization
+   * - top-skew
+     - top, second stage of ``e347d38`` on the ECO database of ``top-eco-reroute``
+     - second stage routed (0 violations), GDS, sign-off run at both levels
+     - +17.7 (sign-off)
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 3,454.6, 61.9% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -286,4 +295,4 @@ spine's M5 straps), ``nlc_top_ir_head_before.png`` and
 to 424 mV, and the VSS drop of the new grid's analysis to 40 mV, in
 ``top-ir-head-grid``), ``nlc_top_release.png`` (the final top of
 ``top-release-run``), ``nlc_top_eco.png`` (the final top of
-``top-eco-reroute``).
+``top-eco-reroute``), ``nlc_top_skew.png`` (the final top of ``top-skew``).

@@ -10,7 +10,7 @@ and keeps its coefficients tracking by sign-error LMS. Eight correction tiles
 in a top (`nlc_top`) that holds the sample history, four delay rings of two
 SRAMs each, the kernel store and the AXI4-Lite registers.
 
-![The final top of release 1.1: the head with the kernel store and ring SRAMs at the west end, eight tiles in two rows around the spine, pass-through regions in the middle channel](runs/nlc_top_eco.png)
+![The final top of release 1.2: the head with the kernel store and ring SRAMs at the west end, eight tiles in two rows around the spine, pass-through regions in the middle channel](runs/nlc_top_skew.png)
 
 The specification is in `doc/`: *Boylebrook-NLC design plan* (`doc/plan.rst`),
 *Boylebrook-NLC interface* (`doc/interface.rst`, ports, registers and the
@@ -19,15 +19,14 @@ timing of every action) and *Boylebrook-NLC design review*
 
 ## Targets and results
 
-The figures below come from the run of release 1.1
-(`runs/2026-12-26-top-eco-reroute.rst`): `make signoff` from a clean
-checkout of `0550485` with the locked limits beside it, on the routed top of
-release 1.0 and the ECO stage of that commit. It gave "SIGNOFF PASS
-nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed off)". The
-column "Release 1.0" gives the run before it
-(`runs/2026-12-26-top-release-run.rst`, the same routed top without the ECO).
+The figures below come from the run of release 1.2
+(`runs/2026-12-26-top-skew.rst`): `make signoff` from a clean checkout of
+`16fffd3` with the locked limits beside it, on the routed top of release 1.1
+through the second stage on the routed database (`e347d38`). It gave
+"SIGNOFF PASS nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed off): 27 passed; open: ir, electrical". The column "Release 1.1" gives the
+run before it (`runs/2026-12-26-top-eco-reroute.rst`).
 
-| Target | Limit | Release 1.1 | Release 1.0 | Source |
+| Target | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
 | Throughput | at least 8.5 GS/s | 8.5016 GS/s | 8.5016 GS/s | bench, `test=workload` |
 | Latency, input register to output register | exactly 16 cycles | 16 | 16 | bench, every run |
@@ -38,11 +37,11 @@ column "Release 1.0" gives the run before it
 | Top's own cells | planned 19,836 (first estimate 13,000) | 19,819 in the sign-off's count | 19,819 | top synthesis |
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, goals pass at both levels | same | outline, fixed at RTL freeze (`054e06b`) |
 | Tile utilization | 60% | 65.6% final (ceiling 72%) | same layout | `make check-utilization` |
-| Top utilization of placeable area | 52% | 61.8% final (ceiling 62.4%) | 61.6% | `make check-utilization` |
-| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top -51.5 ps func (3 paths in the head), +6,555 ps shift; flat -51.5 ps | top -59.7 ps, flat -59.7 ps | whole `signoff run` at each level; `make flat-timing` |
-| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +8.5 ps func, +4.2 ps shift; flat -0.7 ps func, -7.1 ps shift | top 0.0 ps, flat -5.9 ps | whole `signoff run` at each level; `make flat-timing` |
-| Port skew of core_clk | 47.05 ps | 56.3 ps at SS (2 of 455 registers over); 45.8 ps at TT and 40.1 ps at FF pass | 59.9 ps at SS, 48.1 ps at TT | sign-off clocks |
-| Slew | 320 ps | 58 pins over at SS (5 at TT and FF), worst 452.1 ps | 39 pins at SS, 353.5 ps | sign-off electrical |
+| Top utilization of placeable area | 52% | 61.9% final (ceiling 62.4%) | 61.8% | `make check-utilization` |
+| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top +17.7 ps func, +6,560 ps shift; flat +17.7 ps (FLAT PASS) | top -51.5 ps, flat -51.5 ps | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +1.1 ps func, +1.1 ps shift; flat +1.1 ps in both modes (FLAT PASS) | top +8.5 ps func, +4.2 ps shift; flat -0.7 ps and -7.1 ps, the input delays then counted from a tile register | whole `signoff run` at each level; `make flat-timing` |
+| Port skew of core_clk | 47.05 ps | 36.3 ps at SS, 29.8 ps at TT, 27.6 ps at FF | 56.3 ps at SS (2 of 455 over), 45.8 ps at TT | sign-off clocks |
+| Slew | 320 ps | 58 pins over at SS (5 at TT and FF), worst 452.1 ps | 58 pins at SS, 452.1 ps | sign-off electrical |
 | Data path register loads, tile | at most 16 | 16 | 16 | `make check-loads` on the final tile |
 | SLVT share | at most 28% a level | 0% at both levels | 0% | `make check-vt` on the final databases |
 | Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW) | same | whole `signoff run` at each level |
@@ -52,52 +51,36 @@ column "Release 1.0" gives the run before it
 
 ## Status
 
-The design is not signed off. Releases 1.0 and 1.1 are declared below as
-releases that are not signed off.
+The design is not signed off. Releases 1.0, 1.1 and 1.2 are declared below
+as releases that are not signed off.
 
-The tile is signed off: the sign-off of release 1.1 gave "SIGNOFF PASS
-nlc_tile: 27 passed" with the lock judged, and `signoff run --release`
-passed too. The top's final layout has 0 router violations and passes the
-sign-off's routing, DRC and LVS, hold in both modes at both corners, port
-skew at TT and FF, the tile abstract, the levels and the goals. Its open
-items, each in `signoff/pending` with its figure, its cause and the
-attempts made:
+The tile is signed off: the sign-off of release 1.2 gave "SIGNOFF PASS nlc_tile: 27 passed"
+with the lock judged. The top's final layout has 0 router violations and
+passes the sign-off's routing, DRC and LVS, setup and hold in both modes at
+every corner, port skew at every corner, the tile abstract, the levels and
+the goals, and flat timing passes with all eight tiles. Its open items, each
+in `signoff/pending` with its figure, its cause and the attempts made:
 
-- Setup at SS in func mode: -51.5 ps at 3 endpoints in the head
-  (`u_ring3.stage1_shift[1]` to `u_ring3.ring_word[90]`, and
-  `u_input_window.word_count[6]` to `u_ring2.ring_word[47]` at -51.4 ps).
-  The ECO stage repairs setup on the routed wires (+13.1 ps in its
-  estimate) and then routes every data net again, which cost the head's
-  long paths up to about 60 ps. Before the ECO the routed top had -59.7 ps
-  at 11 ring paths.
-- Port skew of `core_clk` at SS: 56.3 ps against 47.05 ps, 2 of 455 port
-  registers over (`u_ring2.joined[93]` at 437.6 ps against a mean of
-  381.3 ps, in the head's south-west corner).
-- Slew: 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps on a
-  spine net that met the limit before the ECO and that the ECO's new route
-  made longer. Before the ECO: 39 pins at SS, worst 353.5 ps.
+- Slew: 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps at `_22137_/B` on a spine net, one BUFx3 driving 12 loads over 145 um. The ECO stage's new route of every data net made
+  some long spine nets longer (39 pins, worst 353.5 ps, before it). A repair
+  of the design rules in the second stage put 24 buffers on 136 long nets,
+  some over the tiles, and their route through the kept wires did not
+  converge, so the stage leaves slew alone.
 - Static IR drop: 2.91% VDD and 4.94% VSS against the top's 2.0%. The
   locked limits add 5 mW to each ring SRAM's own 5.9 mW, which makes it
   10.9 mW where the requirements take 5 mW for IR analysis (1.63% and 2.39%
   at 5 mW in analysis). Most of the VSS drop lies on M8 and M9 between the
   ring SRAMs and the VSS bumps 45 to 60 um away
   (`runs/2026-12-26-top-ir-head-grid.rst`).
-- Flat timing: setup -51.5 ps at SS (the paths above), hold -0.7 ps in func
-  and -7.1 ps in shift at FF, both at input ports whose input delay the flat
-  netlist takes from a tile register's clock pin 26 ps before the top's
-  mean port register arrival.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `0550485`: release 1.0's routed top through the ECO
-stage of that commit, which repairs the routed wires and routes the data
-nets again (`runs/2026-12-26-top-eco-reroute.rst`), and the sign-off and
-own checks of `make signoff` on it. It is not signed off. `signoff run
---release`, run after `make signoff` had written the figures to
-`runs/signoff.csv`, gave:
-
-    SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL nlc_top (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+Release 1.2 is commit `16fffd3`: release 1.1's ECO database through the
+second stage on the routed database (`flow/nlc_top/skew.tcl`, `e347d38`),
+which delays the clocks of the east spine's feed registers that missed
+setup, sizes up the south-west branch of the `core_clk` tree and routes only
+the nets that it changed (`runs/2026-12-26-top-skew.rst`), and the sign-off
+and own checks of `make signoff` on it. It is not signed off. `signoff run --release` runs on it after `make signoff` has written the figures to `runs/signoff.csv`.
 
 The top's failures are the open items under Status. The hand-off views
 come from this run's final databases, the best routed top so far.
@@ -113,9 +96,23 @@ come from this run's final databases, the best routed top so far.
 | parasitics, one extraction for every corner | `build/views/NAME/NAME.spef` | yes | yes |
 | constraints, func and shift | `build/views/NAME/NAME_func.sdc`, `_shift.sdc` | yes | yes |
 
-NAME is `nlc_tile` or `nlc_top`. The run of release 1.1 built all of them
-(`make views` in `make signoff`, 226 s). *Boylebrook-NLC integration notes*
+NAME is `nlc_tile` or `nlc_top`. The run of release 1.2 built all of them
+(`make views` in `make signoff`, 187 s). *Boylebrook-NLC integration notes*
 (`doc/integration.rst`) describe them.
+
+## Release 1.1
+
+Release 1.1 is commit `0550485`: release 1.0's routed top through the ECO
+stage of that commit, which repairs the routed wires and routes the data
+nets again (`runs/2026-12-26-top-eco-reroute.rst`), and the sign-off and
+own checks of `make signoff` on it. It is not signed off. `signoff run
+--release`, run after `make signoff` had written the figures to
+`runs/signoff.csv`, gave:
+
+    SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL nlc_top (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.2 replaces its layout.
 
 ## Release 1.0
 
@@ -168,10 +165,15 @@ Open:
 - The ECO stage routes the repaired top to 0 violations, but only by
   routing every data net again (the clock keeps its wires), since a route of
   the changed nets alone did not converge in three attempts. That new route
-  moves the data paths' delays by more than the stage's 10 ps margins, so
-  one repair on the routed wires leaves setup and slew misses
-  (`runs/2026-12-26-top-eco-reroute.rst`). A second round of the stage was
-  not tried.
+  moved the data paths' delays by more than the stage's 10 ps margins
+  (`runs/2026-12-26-top-eco-reroute.rst`). The second stage's changes are
+  short nets and three clock buffers, whose route alone converged, but its
+  hold estimate missed the routed figure by 6.6 ps on a path behind the
+  sized clock buffers, so the top's worst hold at FF is only +1.1 ps
+  (`runs/2026-12-26-top-skew.rst`). The second stage's code that checks the
+  port skew approximates the sign-off's port registers (550 of both clocks
+  against the sign-off's 455 and 87) and takes late arrivals for the
+  sign-off's midpoint of early and late.
 - The `axi_clk` tree's second level stands in the spine at x = 120 um and
   drives its leaves in the head up to 116 um away (355 to 393 ps of slew at
   their inputs at global route in the closure run; not measured again on
@@ -182,10 +184,11 @@ Open:
 - The top's design-rule check ran on 126 of the die's 630 windows, as the
   command draws them; the other windows were not checked.
 - The detailed route stops after a fixed number of passes (30 for the tile,
-  16 for the top) and one short round of rip-up and reroute, whose result the
-  top keeps only when it has fewer violations than its input. The top of
-  release 1.0 reached 0 after 14 passes and needed no round, and the ECO
-  stage's route of release 1.1 after 10 passes.
+  16 for the top, 20 in the two stages on the routed top) and one short round
+  of rip-up and reroute, whose result the top keeps only when it has fewer
+  violations than its input. The top of release 1.0 reached 0 after 14
+  passes and needed no round, the ECO stage's route of release 1.1 after 10
+  passes, and the second stage's route of release 1.2 after 4.
 - Under another draw of mutants (`--seed 2`) the tile's control mutants reach
   15 of 20 (bar 14). The gating run adapts through valid gaps before its last
   read-back, which catches an accumulator that adds on invalid words. The five
@@ -220,7 +223,7 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make tile-place` | the tile through detailed placement (`build/nlc_tile/3_place.odb`) |
 | `make tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, fill and GDS |
-| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the top's clock trees, routing, the ECO stage on the routed database (repair and a new route of the data nets), fill and GDS |
+| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-skew`, `top-final` | the top's clock trees, routing, the two stages on the routed database (the ECO stage's repair and new route of the data nets, then the clock corrections with a route of the changed nets), fill and GDS |
 | `make top-place` | the top through detailed placement (`build/nlc_top/3_place.odb`) |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile and then the top, the own checks and the hand-off views (`scripts/signoff.sh`); it writes `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
