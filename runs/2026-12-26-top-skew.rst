@@ -177,6 +177,25 @@ result of release 1.1 was kept under the stage's new checksum, and so was
 the result of trial 5, whose script is the committed one, before ``make
 signoff`` ran from the final stage on.
 
+Flat timing's port reference
+----------------------------
+
+The flat timing of release 1.1 failed hold at FF at two input ports
+(-0.7 ps at ``adc_data[95]``, -7.1 ps at ``scan_en``), which the top's
+sign-off read at +4.2 ps and better. In the flat netlist the SDC's
+``at_mean_arrival`` took the tiles' registers into its mean and chose
+``u_tile7/terms[0].u_term/stage11_basis[0]/CLK`` as the reference, whose
+hold arrival at FF lies 11.2 ps before that of the register that the top's
+sign-off chooses. ``scripts/flat_timing.tcl`` (``40e766c``) now reads a copy
+of the SDC in which that call takes the mean over the top's own registers,
+and prints the chosen pin. On release 1.1's final netlists it chose the
+sign-off's pins for both clocks at SS and FF, FF hold became +8.5 ps (func)
+and +4.2 ps (shift), equal to the sign-off's, and setup at SS stayed at
+-51.5 ps. ``make flat-timing-negative`` still fails the broken tile in all
+eight copies ("FLAT NEGATIVE PASS hold fails at out_data[3]$_SDFF_PP0_/SI in
+all eight copies"), and the reference proc stops with an error when no top
+register is on the clock.
+
 Sign-off
 --------
 
@@ -201,7 +220,17 @@ that the top's sign-off chooses). What the top still fails, from its log:
    fail drop/VDD: 2.9061 % (at most 2), 20.3 mV at u_ring1.u_sram.u_low (4.396, 50.832)
    fail drop/VSS: 4.9364 % (at most 2), 34.6 mV at u_ring0.u_sram.u_low (4.396, 16.848)
 
-Both stand in ``signoff/pending``. The first ``make signoff`` on trial 4
+Both stand in ``signoff/pending``. ``signoff run --release`` at both levels,
+from 21:51 after ``make signoff`` had written ``runs/signoff.csv``, gave
+(tile on 4 cores, top on 11, side by side, about 1,490 s for the top):
+
+.. code-block:: text
+
+   SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL nlc_top (not signed off): 28 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The release run admits no open item, so the two pending classes fail
+there, and its record check passed. The first ``make signoff`` on trial 4
 (``caea833``) gave "failed: slack" as well, because the pending row of the
 setup miss had nothing left under it, and port skew at SS 47.08 ps; trial
 5 and the pending file of ``16fffd3`` followed from it.

@@ -22,9 +22,11 @@ timing of every action) and *Boylebrook-NLC design review*
 The figures below come from the run of release 1.2
 (`runs/2026-12-26-top-skew.rst`): `make signoff` from a clean checkout of
 `16fffd3` with the locked limits beside it, on the routed top of release 1.1
-through the second stage on the routed database (`e347d38`). It gave
-"SIGNOFF PASS nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed off): 27 passed; open: ir, electrical". The column "Release 1.1" gives the
-run before it (`runs/2026-12-26-top-eco-reroute.rst`).
+through the second stage on the routed database (`e347d38`), whose results
+up to that stage were kept under their checksums (the record says how). It
+gave "SIGNOFF PASS nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not
+signed off): 27 passed; open: ir, electrical". The column "Release 1.1"
+gives the run before it (`runs/2026-12-26-top-eco-reroute.rst`).
 
 | Target | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -54,18 +56,21 @@ run before it (`runs/2026-12-26-top-eco-reroute.rst`).
 The design is not signed off. Releases 1.0, 1.1 and 1.2 are declared below
 as releases that are not signed off.
 
-The tile is signed off: the sign-off of release 1.2 gave "SIGNOFF PASS nlc_tile: 27 passed"
-with the lock judged. The top's final layout has 0 router violations and
-passes the sign-off's routing, DRC and LVS, setup and hold in both modes at
+The tile is signed off: the sign-off of release 1.2 gave "SIGNOFF PASS
+nlc_tile: 27 passed" with the lock judged, and `signoff run --release`
+passed too. The top's final layout has 0
+router violations and passes the sign-off's routing, DRC and LVS, setup and hold in both modes at
 every corner, port skew at every corner, the tile abstract, the levels and
 the goals, and flat timing passes with all eight tiles. Its open items, each
 in `signoff/pending` with its figure, its cause and the attempts made:
 
-- Slew: 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps at `_22137_/B` on a spine net, one BUFx3 driving 12 loads over 145 um. The ECO stage's new route of every data net made
-  some long spine nets longer (39 pins, worst 353.5 ps, before it). A repair
-  of the design rules in the second stage put 24 buffers on 136 long nets,
-  some over the tiles, and their route through the kept wires did not
-  converge, so the stage leaves slew alone.
+- Slew: 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps at
+  `_22137_/B` on a spine net, one BUFx3 driving 12 loads over 145 um. The
+  ECO stage's new route of every data net made some long spine nets longer
+  (39 pins, worst 353.5 ps, before it). A repair of the design rules in the
+  second stage put 24 buffers on 136 long nets, some over the tiles, and
+  their route through the kept wires did not converge, so the stage leaves
+  slew alone.
 - Static IR drop: 2.91% VDD and 4.94% VSS against the top's 2.0%. The
   locked limits add 5 mW to each ring SRAM's own 5.9 mW, which makes it
   10.9 mW where the requirements take 5 mW for IR analysis (1.63% and 2.39%
@@ -80,7 +85,12 @@ second stage on the routed database (`flow/nlc_top/skew.tcl`, `e347d38`),
 which delays the clocks of the east spine's feed registers that missed
 setup, sizes up the south-west branch of the `core_clk` tree and routes only
 the nets that it changed (`runs/2026-12-26-top-skew.rst`), and the sign-off
-and own checks of `make signoff` on it. It is not signed off. `signoff run --release` runs on it after `make signoff` has written the figures to `runs/signoff.csv`.
+and own checks of `make signoff` on it. It is not signed off. `signoff run
+--release`, run after `make signoff` had written the figures to
+`runs/signoff.csv`, gave:
+
+    SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL nlc_top (not signed off): 28 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 The top's failures are the open items under Status. The hand-off views
 come from this run's final databases, the best routed top so far.
@@ -170,10 +180,10 @@ Open:
   short nets and three clock buffers, whose route alone converged, but its
   hold estimate missed the routed figure by 6.6 ps on a path behind the
   sized clock buffers, so the top's worst hold at FF is only +1.1 ps
-  (`runs/2026-12-26-top-skew.rst`). The second stage's code that checks the
-  port skew approximates the sign-off's port registers (550 of both clocks
-  against the sign-off's 455 and 87) and takes late arrivals for the
-  sign-off's midpoint of early and late.
+  (`runs/2026-12-26-top-skew.rst`). The second stage's port skew step
+  approximates the sign-off's port registers (550 of both clocks against
+  the sign-off's 455 and 87) and takes late arrivals for the sign-off's
+  midpoint of early and late.
 - The `axi_clk` tree's second level stands in the spine at x = 120 um and
   drives its leaves in the head up to 116 um away (355 to 393 ps of slew at
   their inputs at global route in the closure run; not measured again on
