@@ -105,7 +105,7 @@ The stage log of the committed script (``e347d38``)::
 The router went 157, 31, 15 and 0 violations in four passes. The faster
 south-west branch also moved the launch of ``u_input_window.word_count``
 earlier, so ``u_ring2.ring_word[47]`` needed three buffers where trial 1
-needed four. Read with the SDC helper's own measure on the routed
+needed four. Read with the clock arrival measure of the sign-off's ``sdc.tcl`` on the routed
 database, the ``core_clk`` port registers then lay between 29.0 ps before
 and 36.3 ps after the mean at SS.
 
