@@ -244,6 +244,30 @@ foreach {match count what} [regexp -all -inline -line {^Warning: There (?:are|is
   }
 }
 
+# slew against Liberty's limits
+# The tile's timing view carries no transition limit on its pins, so the
+# top's sign-off cannot see the slew that the top's nets bring into a tile.
+# Here the tiles' own cells are timed with those nets.
+set slew_report $out/${session}_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set file [open $slew_report]
+set text [read $file]
+close $file
+set slew_pins [dict create tiles {} top {}]
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+    set owner [expr {[string match u_tile* $name] ? "tiles" : "top"}]
+    dict set slew_pins $owner $name [lmap value [list $slew $limit] {
+      expr {[sta::time_ui_sta $value] * 1e12}
+    }]
+  }
+}
+set slew_count [sta::max_slew_violation_count]
+set listed [expr {[dict size [dict get $slew_pins tiles]] + [dict size [dict get $slew_pins top]]}]
+if {$listed != $slew_count} {
+  error "slew report lists $listed pins, the count is $slew_count"
+}
+
 # mean clock arrival at the registers of each tile copy and of the top
 set arrivals {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -270,6 +294,19 @@ foreach line $watched {
 dict for {name reference} $references {
   lassign $reference pin time mean count
   puts $result [format "reference %s %s %.1f %.1f %d" $name $pin $time $mean $count]
+}
+foreach owner {tiles top} {
+  set pins [dict get $slew_pins $owner]
+  puts $result "slew_violations_$owner [dict size $pins]"
+  set worst ""
+  dict for {name figures} $pins {
+    if {$worst eq "" || [lindex $figures 0] > [lindex $worst 1]} {
+      set worst [list $name {*}$figures]
+    }
+  }
+  if {$worst ne ""} {
+    puts $result "slew_worst_$owner $worst"
+  }
 }
 puts $result "warnings [llength $warnings]"
 foreach warning [lrange $warnings 0 9] {

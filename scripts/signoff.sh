@@ -47,6 +47,7 @@ if step tile-final make tile-final BUILD=$BUILD THREADS=$THREADS \
 
     # own checks and the hand-off views
     step flat-timing make flat-timing BUILD=$BUILD
+    step flat-slew make flat-slew BUILD=$BUILD
     step scan-shift make scan-shift BUILD=$BUILD
     step xcheck make xcheck BUILD=$BUILD
     step check-vt make check-vt BUILD=$BUILD
@@ -64,7 +65,7 @@ fi
 
 passed=0
 failed=0
-for expected in tile-final tile-views signoff-tile top-final signoff-top flat-timing scan-shift \
+for expected in tile-final tile-views signoff-tile top-final signoff-top flat-timing flat-slew scan-shift \
                 xcheck check-vt check-loads check-utilization check-scan-paths check-scan-paths-negative \
                 views stage-slack stage-slack-negative load-report; do
   status=$LOGS/$expected.status

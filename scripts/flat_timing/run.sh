@@ -124,6 +124,19 @@ for corner in SS FF; do
   done
 done
 
+# slew, judged by slew.sh
+printf '\nPins over the slew limit\n'
+printf '%-6s %-6s %8s %8s  %s\n' corner mode tiles top "worst in the tiles"
+for corner in SS FF; do
+  for mode in func shift; do
+    result=$out/${corner}_$mode.result
+    [ -s "$result" ] || continue
+    worst=$(awk '$1 == "slew_worst_tiles" { printf "%s %.1f ps (limit %.1f)", $2, $3, $4 }' "$result")
+    printf '%-6s %-6s %8d %8d  %s\n' $corner $mode "$(value "$result" slew_violations_tiles)" \
+      "$(value "$result" slew_violations_top)" "$worst"
+  done
+done
+
 # The boundary budgets count from the mean clock arrival on each side, so
 # the tile's registers should be clocked at about the time of the top's.
 printf '\nMean clock arrival at the registers, func mode (ps)\n'
