@@ -436,6 +436,13 @@ empty. The SDCs take their reference pins from ``at_mean_arrival`` in the
 ``sdc.tcl`` of the ``signoff`` command, so that file must be readable
 wherever they are read. ``make signoff`` runs ``make views`` after the sign-off.
 
+The tile's Liberty views set no transition limit on the tile's pins, so a
+tool that reads them does not check the slew that a top brings to a tile.
+The cells behind the tile's input pins are kit cells with an input limit of
+320 ps, so each net into a tile must meet 320 ps at the tile's pin.
+Our own top does not (see Status below), and only the flat run
+(``make flat-slew``) shows it.
+
 Status
 ------
 
@@ -492,9 +499,11 @@ The open items of the top, each listed in ``signoff/pending``:
      - Figure
      - Cause
    * - slew
-     - 58 pins over at SS (5 at TT and FF), worst 452.1 ps
-     - long spine nets that the ECO's new route of the data nets made
-       longer
+     - 58 pins over at SS (5 at TT and FF), worst 452.1 ps, and in the flat
+       run 1,398 pins inside the tiles at SS (678 at FF), worst 941.7 ps
+     - broadcast nets of 225 to 238 um from the head into five to eight
+       tiles, which need repeaters along the spine; the tile's views have no
+       pin limit, so the top's repair left the tile pins alone
    * - static IR drop
      - ``VDD`` 2.91%, ``VSS`` 4.94% against 2.0%
      - The sign-off takes 10.9 mW per ring SRAM where the requirements take

@@ -280,6 +280,15 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 0
      - 3,454.6, 61.9% utilization
+   * - top-slew-routed-repair
+     - top, a slew repair trial on the second stage's database of ``top-skew``, and the flat slew check on its final databases
+     - trial stopped in its route (304 router violations), not in the flow
+     - +17.7 (estimate before the route)
+     - 0
+     - +6.3
+     - 0
+     - 304
+     - 
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells

@@ -43,7 +43,7 @@ gives the run before it (`runs/2026-12-26-top-eco-reroute.rst`).
 | Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top +17.7 ps func, +6,560 ps shift; flat +17.7 ps (FLAT PASS) | top -51.5 ps, flat -51.5 ps | whole `signoff run` at each level; `make flat-timing` |
 | Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +1.1 ps func, +1.1 ps shift; flat +1.1 ps in both modes (FLAT PASS) | top +8.5 ps func, +4.2 ps shift; flat -0.7 ps and -7.1 ps, the input delays then counted from a tile register | whole `signoff run` at each level; `make flat-timing` |
 | Port skew of core_clk | 47.05 ps | 36.3 ps at SS, 29.8 ps at TT, 27.6 ps at FF | 56.3 ps at SS (2 of 455 over), 45.8 ps at TT | sign-off clocks |
-| Slew | 320 ps | 58 pins over at SS (5 at TT and FF), worst 452.1 ps | 58 pins at SS, 452.1 ps | sign-off electrical |
+| Slew | 320 ps | 58 pins over at SS (5 at TT and FF), worst 452.1 ps; inside the tiles 1,398 pins at SS, worst 941.7 ps (`make flat-slew` on release 1.2's databases, `runs/2026-12-27-top-slew-routed-repair.rst`) | 58 pins at SS, 452.1 ps | sign-off electrical; `make flat-slew` |
 | Data path register loads, tile | at most 16 | 16 | 16 | `make check-loads` on the final tile |
 | SLVT share | at most 28% a level | 0% at both levels | 0% | `make check-vt` on the final databases |
 | Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW) | same | whole `signoff run` at each level |
@@ -65,12 +65,18 @@ the goals, and flat timing passes with all eight tiles. Its open items, each
 in `signoff/pending` with its figure, its cause and the attempts made:
 
 - Slew: 58 pins over 320 ps at SS (5 at TT and FF), worst 452.1 ps at
-  `_22137_/B` on a spine net, one BUFx3 driving 12 loads over 145 um. The
-  ECO stage's new route of every data net made some long spine nets longer
-  (39 pins, worst 353.5 ps, before it). A repair of the design rules in the
-  second stage put 24 buffers on 136 long nets, some over the tiles, and
-  their route through the kept wires did not converge, so the stage leaves
-  slew alone.
+  `_22137_/B` on a spine net, one BUFx3 driving 12 loads over 145 um. Most
+  of the 45 nets are broadcast nets of 225 to 238 um from the head into five
+  to eight tiles, which stay over the limit with any driver and need
+  repeaters along the spine. The same nets bring up to 941.7 ps into the
+  tiles, where 1,398 pins are over the limit at SS (678 at FF): the tile's
+  view has no pin limit, so neither the top's repair nor its sign-off sees
+  them, and the own check `make flat-slew` fails on them. Four attempts have
+  missed, the last one repeaters on exactly the 45 nets of the routed top,
+  whose route with the other nets kept stayed at 304 violations along the
+  spine (`runs/2026-12-27-top-slew-routed-repair.rst`). The repeaters must
+  go in before the route, with a limit on the tile view's inputs, in a new
+  run of the top from its clock tree.
 - Static IR drop: 2.91% VDD and 4.94% VSS against the top's 2.0%. The
   locked limits add 5 mW to each ring SRAM's own 5.9 mW, which makes it
   10.9 mW where the requirements take 5 mW for IR analysis (1.63% and 2.39%
@@ -162,6 +168,7 @@ checks, each with a run on a bad input that must fail:
 | `make scan-shift` | a pattern through every chain of both final netlists | `make scan-shift-negative` |
 | `make check-floorplan-tile`, `check-floorplan-top` | floorplan and scan targets (CI) | `make check-floorplan-negative` |
 | `make flat-timing` | the top with all eight tiles flat, SS and FF, both modes | `make flat-timing-negative` |
+| `make flat-slew` | no pin inside a tile over Liberty's slew limit in the flat runs | none of its own: it fails on release 1.2, and on a result without its slew count (by hand, `runs/2026-12-27-top-slew-routed-repair.rst`) |
 | `make xcheck` | four-state Icarus run, no control output unknown after reset | `make xcheck-negative` |
 | `make check-vt` | SLVT at most 28% of cells at each level | `make check-vt-negative` |
 | `make check-loads` | at most 16 loads on every tile datapath register | `make check-loads-negative` |
@@ -188,9 +195,9 @@ Open:
   drives its leaves in the head up to 116 um away (355 to 393 ps of slew at
   their inputs at global route in the closure run; not measured again on
   the layouts of the releases).
-- The tile's view sets no transition limit at its input pins. In the
-  layout of `d34c17a` 344 nets reached over 320 ps at a tile pin at SS (829 ps at
-  `u_tile0/feed_data[15]`), which only flat timing sees.
+- The tile's view sets no transition limit at its input pins, so the
+  top's sign-off passes slew at the tile pins unseen. `make flat-slew`
+  counts them in the flat run (1,398 pins at SS on release 1.2).
 - The top's design-rule check ran on 126 of the die's 630 windows, as the
   command draws them; the other windows were not checked.
 - The detailed route stops after a fixed number of passes (30 for the tile,
