@@ -75,6 +75,18 @@ Every pin over the limit in the tiles is the input of a hold buffer that the til
 With one result's count line removed the script fails as well ("FF shift
 result has no slew count for the tiles").
 
+A whole ``make signoff`` from the release clone at ``70d844a``, with the
+lock beside it, ran the check after flat timing on release 1.2's layout.
+Its closing lines::
+
+    flat-timing              passed     594 s
+    flat-slew                FAILED       0 s
+    SIGNOFF PASS nlc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN nlc_top (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 17 passed, 1 failed
+
+It wrote the same ``runs/signoff.csv`` as the run of release 1.2.
+
 Trial: repeaters and a route of the changed nets
 -------------------------------------------------
 

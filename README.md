@@ -101,6 +101,13 @@ and own checks of `make signoff` on it. It is not signed off. `signoff run
 The top's failures are the open items under Status. The hand-off views
 come from this run's final databases, the best routed top so far.
 
+A second `make signoff` on the same layout, from the release clone at
+`70d844a` with the lock beside it and the flat slew check added, wrote the
+same `runs/signoff.csv` and gave "SIGNOFF PASS nlc_tile: 27 passed",
+"SIGNOFF OPEN nlc_top (not signed off): 27 passed; open: ir, electrical"
+and "signoff: 17 passed, 1 failed", the failure being `flat-slew`
+(`runs/2026-12-27-top-slew-routed-repair.rst`).
+
 `make views` builds the hand-off views into `build/views/` (not committed):
 
 | View | Path | Tile | Top |
