@@ -143,21 +143,58 @@ spine nets.
      - 149 (106 buffers, 39 resized, 4 hold buffers)
      - 
 
+Trial: the tile's pin limit at placement
+----------------------------------------
+
+A second trial gave copies of the tile's views a transition limit of
+320 ps on every input pin except the clocks, and ran the top's placement
+repair, clock tree and global route on them (``detail.tcl``, ``cts.tcl``,
+``global_route.tcl`` of this commit on release 1.2's scan stage database,
+8 threads). It was judged before the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - With the pin limit
+   * - placement repair
+     - 41 slew misses, 302 buffers in 96 nets
+     - 284 slew misses, 844 buffers in 339 nets
+   * - utilization after placement, after the clock tree
+     - 56.4%, 60.9%
+     - 59.3%, 63.8%
+   * - setup at SS, hold at FF after the clock tree
+     - +10.8 ps, +2.8 ps
+     - +10.5 ps, +3.7 ps
+   * - cells in the spine, 20 um bins from x = 100 to 220 um, after the clock tree
+     - 112 to 134 um2
+     - 127 to 154 um2
+   * - first repair at global route
+     - 628 slew misses, 301 buffers in 338 nets
+     - 446 slew misses, 665 buffers in 369 nets
+
+The global route of the repaired nets then ran for 40 minutes on one
+thread without a line of output and was stopped. Already after the clock
+tree three of the spine's bins carry as many cells as the 20 um square
+(145 to 153 um2 at global route) at which the closure run's trial stood at
+1,220 router violations after five passes
+(``runs/2026-12-26-top-closure-run.rst``), and the top stands above its
+utilization ceiling of 62.4%. So buffering every broadcast net
+for the tile pins, with the bus as it is, does not fit the spine.
+
 Result
 ------
 
-The stage is not in the flow, so release 1.2's layout stands. The repeaters
-have to be placed before the route, at the clock tree or the global route,
-where the router still plans the spine. For them to reach the tile pins the
-tile's view needs a transition limit on its inputs, which changes the views
-that the top's stages read from the clock tree on, so it takes a new run of
-the top. The closure run's 35% slew margin already crowded the spine with
-472 buffers and stopped its detailed route
-(``runs/2026-12-26-top-closure-run.rst``), and the top stands at 61.9% of
-its rows against the ceiling of 62.4%, so that run also needs room for the
-repeaters in the spine. Slew stays in ``signoff/pending``, and the flat
-slew check stays a failing own check.
+Neither trial is in the flow, so release 1.2's layout stands. Repeaters
+placed on the routed top find no tracks, and repeaters placed before the
+route for the tile pins find no room: about 330 nets of 225 to 240 um
+leave the head along a spine of 10 um, each needing two or three repeaters.
+The slew limit therefore needs fewer or shorter nets along the spine, such
+as a bus that is registered or buffered once per tile column, which is a
+change of the plan and goes through its review. Slew stays in
+``signoff/pending``, and the flat slew check stays a failing own check.
 
-Not checked: the trial's slew and timing on extracted wires, since it was
-never routed. The flat slew check has not been run on a design that meets
+Not checked: either trial's slew and timing on extracted wires, since
+neither was routed. The flat slew check has not been run on a design that meets
 the limit.
