@@ -338,6 +338,18 @@ columns (two facing pairs, 4.3 um of pin channel between the members of a
 pair) and the kernel store above them. The top's own logic is planned at
 19,836 cells, the count of its synthesis, from which the outline is sized.
 
+The spine is not wide enough for the slew limit on the broadcast nets.
+About 330 nets leave the head and run 225 to 240 um along it into five to
+eight tiles (feed bus bits and the configuration selects). Routed, such a
+net brings 470 to 941 ps to the far tile pins at SS against the 320 ps
+limit, and the strongest single driver does not change that much, since
+most of the slew is the wire's own RC. Buffering these nets for the tile
+pins took 844 buffers at placement, two or three a net, and filled three
+20 um bins of the spine as full as the spot where an earlier detailed
+route failed (``runs/2026-12-27-top-slew-routed-repair.rst``). So the
+plan needs fewer or shorter nets along the spine, for example a feed bus
+registered or buffered once per tile column. That change is still open.
+
 Size of the top's own logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
