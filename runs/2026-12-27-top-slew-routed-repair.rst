@@ -192,7 +192,11 @@ route for the tile pins find no room: about 330 nets of 225 to 240 um
 leave the head along a spine of 10 um, each needing two or three repeaters.
 The slew limit therefore needs fewer or shorter nets along the spine, such
 as a bus that is registered or buffered once per tile column, which is a
-change of the plan and goes through its review. Slew stays in
+change of the plan and goes through its review. Not tried: repeaters of
+the smallest size, spread along each net by a phase of its own as the
+flow spreads the scan nets' repeaters (``flow/nlc_top/detail.tcl``), which
+would take about 72 um2 (330 nets, three BUFx2 each) against the 158.5 um2
+that the trial's placement repair added. Slew stays in
 ``signoff/pending``, and the flat slew check stays a failing own check.
 
 Not checked: either trial's slew and timing on extracted wires, since
