@@ -346,9 +346,11 @@ limit, and the strongest single driver does not change that much, since
 most of the slew is the wire's own RC. Buffering these nets for the tile
 pins took 844 buffers at placement, two or three a net, and filled three
 20 um bins of the spine as full as the spot where an earlier detailed
-route failed (``runs/2026-12-27-top-slew-routed-repair.rst``). So the
-plan needs fewer or shorter nets along the spine, for example a feed bus
-registered or buffered once per tile column. That change is still open.
+route failed, and chains of repeaters, one per tile column, still left
+the repair at global route 734 buffers to add
+(``runs/2026-12-27-top-slew-routed-repair.rst``). So the plan needs fewer
+or shorter nets along the spine, for example a feed bus registered once
+per tile column. That change is still open.
 
 Size of the top's own logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -183,22 +183,81 @@ tree three of the spine's bins carry as many cells as the 20 um square
 utilization ceiling of 62.4%. So buffering every broadcast net
 for the tile pins, with the bus as it is, does not fit the spine.
 
+Trial: chains of repeaters along the spine
+-------------------------------------------
+
+Two more trials kept the pin-limited views and added a step to
+``detail.tcl`` ahead of its design repair: every net that feeds tile pins
+more than 40 um east or west of its driver became a chain, with one BUFx3
+per tile column on each side, farthest first, each driving its column's
+tile pins and the next repeater. The first trial stood each repeater at
+the column's centre, the second at the mean x of the pins that it drives.
+Both ran to global route on 14 and 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Pin limit
+     - Chains at column centres
+     - Chains at the pins
+   * - chained nets, repeaters
+     - 
+     - 
+     - 567, 1,080
+     - 578, 1,064
+   * - placement repair, buffers in nets
+     - 302 in 96
+     - 844 in 339
+     - 415 in 123
+     - 401 in 115
+   * - utilization after placement, after the clock tree
+     - 56.4%, 60.9%
+     - 59.3%, 63.8%
+     - 58.6%, 63.0%
+     - 58.5%, 63.0%
+   * - setup at SS, hold at FF after the clock tree
+     - +10.8 ps, +2.8 ps
+     - +10.5 ps, +3.7 ps
+     - +11.3 ps, +2.8 ps
+     - +10.1 ps, +2.8 ps
+   * - fullest 20 um spine bin after the clock tree (x = 100 to 220 um)
+     - 134 um2
+     - 154 um2
+     - 144 um2
+     - 139 um2
+   * - global route wire length
+     - 568,726 um
+     - 590,610 um
+     - 661,725 um
+     - 591,990 um
+   * - first repair at global route
+     - 301 buffers in 338 nets
+     - 665 buffers in 369 nets
+     - legalization failed on 35 repair buffers (DPL-0036)
+     - 490 slew misses, 734 buffers in 389 nets
+
+The chains spread the placement's buffers along the spine and keep its
+bins near release 1.2's, but at global route the repair with its 25%
+margin still finds 490 pins over the limit and adds as many buffers as
+the trial without chains. The first chain trial stopped there, since
+legalization found no room for 35 of them within 100 um.
+
 Result
 ------
 
-Neither trial is in the flow, so release 1.2's layout stands. Repeaters
-placed on the routed top find no tracks, and repeaters placed before the
-route for the tile pins find no room: about 330 nets of 225 to 240 um
-leave the head along a spine of 10 um, each needing two or three repeaters.
-The slew limit therefore needs fewer or shorter nets along the spine, such
-as a bus that is registered or buffered once per tile column, which is a
-change of the plan and goes through its review. Not tried: repeaters of
-the smallest size, spread along each net by a phase of its own as the
-flow spreads the scan nets' repeaters (``flow/nlc_top/detail.tcl``), which
-would take about 72 um2 (330 nets, three BUFx2 each) against the 158.5 um2
-that the trial's placement repair added. Slew stays in
+None of the trials is in the flow, so release 1.2's layout stands.
+Repeaters placed on the routed top find no tracks, and repeaters placed
+before the route for the tile pins find no room: about 330 nets of 225 to
+240 um leave the head along a spine of 10 um, and even chained once per
+tile column they leave the repair at global route several hundred buffers
+to add. The slew limit therefore needs fewer or shorter nets along the
+spine, such as a feed bus registered once per tile column, which is a
+change of the plan and goes through its review. Slew stays in
 ``signoff/pending``, and the flat slew check stays a failing own check.
 
-Not checked: either trial's slew and timing on extracted wires, since
-neither was routed. The flat slew check has not been run on a design that meets
-the limit.
+Not checked: any trial's slew and timing on extracted wires, since none
+was routed; which pins the repair at global route still found over the
+limit in the chain trials, since they were stopped before their reports.
+The flat slew check has not been run on a design that meets the limit.

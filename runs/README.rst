@@ -281,8 +281,8 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 3,454.6, 61.9% utilization
    * - top-slew-routed-repair
-     - top, a slew repair trial on the second stage's database of ``top-skew``, and the flat slew check on its final databases
-     - trial stopped in its route (304 router violations), not in the flow
+     - top, a slew repair trial on the second stage's database of ``top-skew``, three trials from placement with pin-limited tile views, and the flat slew check on its final databases
+     - repair trial stopped in its route (304 router violations), the others at global route; none in the flow
      - +17.7 (estimate before the route)
      - 0
      - +6.3

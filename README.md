@@ -71,12 +71,13 @@ in `signoff/pending` with its figure, its cause and the attempts made:
   repeaters along the spine. The same nets bring up to 941.7 ps into the
   tiles, where 1,398 pins are over the limit at SS (678 at FF): the tile's
   view has no pin limit, so neither the top's repair nor its sign-off sees
-  them, and the own check `make flat-slew` fails on them. Five attempts have
+  them, and the own check `make flat-slew` fails on them. Six attempts have
   missed. Repeaters on exactly the 45 nets of the routed top found no
   tracks (304 router violations along the spine with the other nets kept),
-  and a limit on the tile view's inputs made the placement repair add 844
-  buffers (302 before), which the spine has no room for
-  (`runs/2026-12-27-top-slew-routed-repair.rst`). About 330 nets of 225 to
+  a limit on the tile view's inputs made the placement repair add 844
+  buffers (302 before), which the spine has no room for, and chains of
+  repeaters, one per tile column, still left the repair at global route
+  734 buffers to add (`runs/2026-12-27-top-slew-routed-repair.rst`). About 330 nets of 225 to
   240 um leave the head along a 10 um spine, so the limit needs fewer or
   shorter nets there, which is a change of the plan.
 - Static IR drop: 2.91% VDD and 4.94% VSS against the top's 2.0%. The
