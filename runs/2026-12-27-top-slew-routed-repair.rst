@@ -242,7 +242,12 @@ The chains spread the placement's buffers along the spine and keep its
 bins near release 1.2's, but at global route the repair with its 25%
 margin still finds 490 pins over the limit and adds as many buffers as
 the trial without chains. The first chain trial stopped there, since
-legalization found no room for 35 of them within 100 um.
+legalization found no room for 35 of them within 100 um. The second one
+legalized them, and its second repair round found 136 more pins over the
+limit, added 241 buffers in 125 nets and 265 hold buffers, about 2,450
+buffers in all (hold buffers aside) against about 630 in release 1.2. Its last global route
+then ran for 16 minutes on one thread without a line of output, as the
+pin-limit trial's had, and was stopped.
 
 Result
 ------
@@ -259,5 +264,6 @@ change of the plan and goes through its review. Slew stays in
 
 Not checked: any trial's slew and timing on extracted wires, since none
 was routed; which pins the repair at global route still found over the
-limit in the chain trials, since they were stopped before their reports.
+limit in the chain trials, since they were stopped before their reports,
+and why the last global routes of two trials ran so long.
 The flat slew check has not been run on a design that meets the limit.
