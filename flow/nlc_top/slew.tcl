@@ -11,38 +11,6 @@ set block [ord::get_db_block]
 set_thread_count 14
 set step_start [clock seconds]
 
-# parasitics of the routed wires
-read_spef -corner slow $build/5_4_skew.spef
-read_spef -corner fast $build/5_4_skew.spef
-est::set_parasitics_src placement
-global_route -start_incremental
-step_done parasitics
-
-lassign [timing_misses] setup_before hold_before slew_before
-set before [format "setup %.1f ps, hold %.1f ps, %d slew violations" $setup_before $hold_before $slew_before]
-set input_violations [report_violations $reports/5_4_skew_drc.rpt]
-puts "Slew input: $before, $input_violations router violations"
-lassign [routed_state] routed_cells routed_nets
-
-# nets over the limit
-# A pin over the limit names its own net, or for an output pin the net that
-# it drives, since a driver's output slew follows the load that it sees.
-report_check_types -max_slew -violators > $reports/5_5_slew_input.txt
-set file [open $reports/5_5_slew_input.txt]
-set text [read $file]
-close $file
-set repair_nets [dict create]
-set limit Inf
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+([0-9.]+)\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name pin_limit]} continue
-  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-  dict set repair_nets [$net getName] $net
-  set limit [expr {min($limit, $pin_limit)}]
-}
-if {[dict size $repair_nets] != $slew_before} {
-  puts "Slew: [dict size $repair_nets] nets behind $slew_before pins over the limit"
-}
-
 # Worst slew over a net's cell pins. The tile pins are left out, since the
 # tile's view sets no limit on them.
 proc net_worst_slew {net} {
@@ -60,121 +28,183 @@ proc cell_area {name} {
   return [expr {[$master getWidth] * [$master getHeight]}]
 }
 
-# driver sizes
-# Most of the slew on these nets is the driver's own transition into the
-# routed load, so each driver takes the smallest size of its function that
-# brings the net's cell pins within 90% of the limit, which keeps the wires
-# of every other net as they are. The 10% covers the reroute of the resized
-# pins.
-set target [expr {0.9 * $limit}]
-set resized 0
-set unsolved {}
-foreach name [dict keys $repair_nets] {
-  set net [dict get $repair_nets $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [$net getSigType] eq "CLOCK"} {
-    puts "Slew: left alone, $name (driven by a port, a tile or a clock)"
-    continue
+# parasitics of the routed wires
+read_spef -corner slow $build/5_4_skew.spef
+read_spef -corner fast $build/5_4_skew.spef
+set input_violations [report_violations $reports/5_4_skew_drc.rpt]
+set outcomes {}
+
+# Rounds of repair
+# The reroute of the changed nets moves the wires of their neighbours, which
+# can take a net that was just under the limit over it (place5668 in the
+# first sign-off of this stage, 1.8 ps over). So the stage repeats the
+# repair on the new extraction, at most three rounds, until no pin is over.
+foreach round {1 2 3} {
+  set suffix [expr {$round == 1 ? "" : "_$round"}]
+  est::set_parasitics_src placement
+  global_route -start_incremental
+  step_done "round $round parasitics"
+
+  lassign [timing_misses] setup_before hold_before slew_before
+  set before [format "setup %.1f ps, hold %.1f ps, %d slew violations" $setup_before $hold_before $slew_before]
+  puts "Slew round $round input: $before, $input_violations router violations"
+  lassign [routed_state] routed_cells routed_nets
+
+  # nets over the limit
+  # A pin over the limit names its own net, or for an output pin the net that
+  # it drives, since a driver's output slew follows the load that it sees.
+  report_check_types -max_slew -violators > $reports/5_5_slew_input$suffix.txt
+  set file [open $reports/5_5_slew_input$suffix.txt]
+  set text [read $file]
+  close $file
+  set repair_nets [dict create]
+  set limit Inf
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name pin_limit]} continue
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    dict set repair_nets [$net getName] $net
+    set limit [expr {min($limit, $pin_limit)}]
   }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  set slew_before [net_worst_slew $net]
-  if {![regexp {^(.*?)x(p?[0-9]+f?)_ASAP7_75t_L$} $master -> base]} {
-    lappend unsolved $name
-    continue
+  if {[dict size $repair_nets] != $slew_before} {
+    puts "Slew: [dict size $repair_nets] nets behind $slew_before pins over the limit"
   }
-  set sizes {}
-  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_L] {
-    set size [get_name $cell]
-    if {$size ne $master && [cell_area $size] >= [cell_area $master]} {
-      lappend sizes [list $size [cell_area $size]]
+
+  # driver sizes
+  # Most of the slew on these nets is the driver's own transition into the
+  # routed load, so each driver takes the smallest size of its function that
+  # brings the net's cell pins within 90% of the limit, which keeps the wires
+  # of every other net as they are. The 10% covers the reroute of the resized
+  # pins.
+  set target [expr {0.9 * $limit}]
+  set resized 0
+  set unsolved {}
+  foreach name [dict keys $repair_nets] {
+    set net [dict get $repair_nets $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [$net getSigType] eq "CLOCK"} {
+      puts "Slew: left alone, $name (driven by a port, a tile or a clock)"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set slew_before [net_worst_slew $net]
+    if {![regexp {^(.*?)x(p?[0-9]+f?)_ASAP7_75t_L$} $master -> base]} {
+      lappend unsolved $name
+      continue
+    }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_L] {
+      set size [get_name $cell]
+      if {$size ne $master && [cell_area $size] >= [cell_area $master]} {
+        lappend sizes [list $size [cell_area $size]]
+      }
+    }
+    set chosen ""
+    foreach size [lsort -integer -index 1 [lsort -unique $sizes]] {
+      replace_cell [$inst getName] [lindex $size 0]
+      if {[net_worst_slew $net] <= $target} {
+        set chosen [lindex $size 0]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell [$inst getName] $master
+      lappend unsolved $name
+      puts [format "Slew: %s driven by %s, worst %.1f ps, no size within the target" $name $master $slew_before]
+      continue
+    }
+    incr resized
+    puts [format "Slew: %s driven by %s, worst %.1f ps -> %s %.1f ps (estimate)" $name $master $slew_before \
+      $chosen [net_worst_slew $net]]
+  }
+  puts "Slew: $resized drivers resized, [llength $unsolved] nets left to buffer"
+
+  # buffers where no size suffices
+  # The net is split at a wire length of 80 um and repaired with a 20% slew
+  # margin, as for the long spine nets before the route.
+  set max_length [sta::distance_ui_sta 80.0]
+  foreach name $unsolved {
+    set net [dict get $repair_nets $name]
+    set driver [$net getFirstOutput]
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set slew_before [net_worst_slew $net]
+    rsz::repair_net_cmd [$driver_pin net] $max_length 20.0 0.0
+    puts [format "Slew: %s buffered, worst %.1f ps -> %.1f ps (estimate)" $name $slew_before [net_worst_slew $net]]
+  }
+  step_done "round $round slew repair"
+
+  # hold, both modes
+  # The worst hold at FF on the input is +1.1 ps, 6.6 ps below the estimate of
+  # the stage before, so the hold repair keeps a 5 ps margin on the routed
+  # figures.
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 5
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use [get_lib_cells */HB*]
+  step_done "round $round repair_hold"
+  join_region_drivers
+
+  legalize_changed $routed_cells
+  lassign [changed_since $routed_cells $routed_nets] changed nets
+  lassign [timing_misses] setup_estimate hold_estimate slew_estimate
+  puts [format "Slew: %d new, resized or moved cells, %d changed nets; estimated setup %.1f ps, hold %.1f ps, %d slew violations" \
+    [llength $changed] [llength $nets] $setup_estimate $hold_estimate $slew_estimate]
+  step_done "round $round legalization"
+
+  # route of the changed nets
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  set chosen ""
-  foreach size [lsort -integer -index 1 [lsort -unique $sizes]] {
-    replace_cell [$inst getName] [lindex $size 0]
-    if {[net_worst_slew $net] <= $target} {
-      set chosen [lindex $size 0]
-      break
+  global_connect
+  global_route -end_incremental
+  step_done "round $round global_route"
+  lassign [route_with_retries $reports/5_5_slew_drc.rpt $build/logs/5_5_slew_maze.log 20 6 1] violations cleared
+  step_done "round $round detailed_route"
+
+  set outcome "Slew round $round cells [llength $changed], nets [expr {[llength $nets] + [llength $cleared]}], router violations $violations (input $input_violations)"
+  if {![design_is_routed] || $violations > $input_violations} {
+    write_db $build/5_5_slew_failed.odb
+    set failure "the route of the changed nets left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $input_violations on the input ($reports/5_5_slew_drc.rpt)"
+    if {$round == 1} {
+      hand_on_input 5_4_skew 5_5_slew "SLEW NOT APPLIED: $failure, so the input is handed on unchanged"
+      exit
     }
+    # The previous round's database, parasitics and reports stay as written.
+    set summary [open $reports/5_5_slew_summary.txt]
+    set text [read $summary]
+    close $summary
+    set summary [open $reports/5_5_slew_summary.txt w]
+    puts $summary "SLEW ROUND $round NOT APPLIED: $failure, so round [expr {$round - 1}] is handed on"
+    puts -nonewline $summary $text
+    close $summary
+    puts "SLEW ROUND $round NOT APPLIED: $failure"
+    exit
   }
-  if {$chosen eq ""} {
-    replace_cell [$inst getName] $master
-    lappend unsolved $name
-    puts [format "Slew: %s driven by %s, worst %.1f ps, no size within the target" $name $master $slew_before]
-    continue
+  puts $outcome
+  lappend outcomes $outcome
+  write_db $build/5_5_slew.odb
+
+  # reports on extracted parasitics
+  if {$round == 1} {
+    define_process_corner -ext_model_index 0 X
   }
-  incr resized
-  puts [format "Slew: %s driven by %s, worst %.1f ps -> %s %.1f ps (estimate)" $name $master $slew_before \
-    $chosen [net_worst_slew $net]]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_5_slew.spef
+  read_spef -corner slow $build/5_5_slew.spef
+  read_spef -corner fast $build/5_5_slew.spef
+  lassign [timing_misses] setup_after hold_after slew_after
+  set result [format "Slew round %d result: %s before, setup %.1f ps, hold %.1f ps, %d slew violations after" \
+    $round $before $setup_after $hold_after $slew_after]
+  puts $result
+  lappend outcomes $result
+  write_summary $reports/5_5_slew_summary.txt $outcomes
+  report_checks -path_delay min_max -group_path_count 5 -format full_clock -digits 1 > $reports/5_5_slew_timing.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_5_slew_electrical.txt
+  step_done "round $round reports"
+  if {$slew_after == 0} break
+  set input_violations $violations
 }
-puts "Slew: $resized drivers resized, [llength $unsolved] nets left to buffer"
-
-# buffers where no size suffices
-# The net is split at a wire length of 80 um and repaired with a 20% slew
-# margin, as for the long spine nets before the route.
-set max_length [sta::distance_ui_sta 80.0]
-foreach name $unsolved {
-  set net [dict get $repair_nets $name]
-  set driver [$net getFirstOutput]
-  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  set slew_before [net_worst_slew $net]
-  rsz::repair_net_cmd [$driver_pin net] $max_length 20.0 0.0
-  puts [format "Slew: %s buffered, worst %.1f ps -> %.1f ps (estimate)" $name $slew_before [net_worst_slew $net]]
-}
-step_done "slew repair"
-
-# hold, both modes
-# The worst hold at FF on the input is +1.1 ps, 6.6 ps below the estimate of
-# the stage before, so the hold repair keeps a 5 ps margin on the routed
-# figures.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 5
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use [get_lib_cells */HB*]
-step_done repair_hold
-join_region_drivers
-
-legalize_changed $routed_cells
-lassign [changed_since $routed_cells $routed_nets] changed nets
-lassign [timing_misses] setup_estimate hold_estimate slew_estimate
-puts [format "Slew: %d new, resized or moved cells, %d changed nets; estimated setup %.1f ps, hold %.1f ps, %d slew violations" \
-  [llength $changed] [llength $nets] $setup_estimate $hold_estimate $slew_estimate]
-step_done legalization
-
-# route of the changed nets
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_connect
-global_route -end_incremental
-step_done global_route
-lassign [route_with_retries $reports/5_5_slew_drc.rpt $build/logs/5_5_slew_maze.log 20 6 1] violations cleared
-step_done detailed_route
-
-set outcome "Slew cells [llength $changed], nets [expr {[llength $nets] + [llength $cleared]}], router violations $violations (input $input_violations)"
-if {![design_is_routed] || $violations > $input_violations} {
-  write_db $build/5_5_slew_failed.odb
-  hand_on_input 5_4_skew 5_5_slew "SLEW NOT APPLIED: the route of the changed nets left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $input_violations on the input ($reports/5_5_slew_drc.rpt), so the input is handed on unchanged"
-  exit
-}
-puts $outcome
-write_db $build/5_5_slew.odb
-
-# reports on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_5_slew.spef
-read_spef -corner slow $build/5_5_slew.spef
-read_spef -corner fast $build/5_5_slew.spef
-lassign [timing_misses] setup_after hold_after slew_after
-puts [format "Slew result: %s before, setup %.1f ps, hold %.1f ps, %d slew violations after" \
-  $before $setup_after $hold_after $slew_after]
-write_summary $reports/5_5_slew_summary.txt [list $outcome]
-report_checks -path_delay min_max -group_path_count 5 -format full_clock -digits 1 > $reports/5_5_slew_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_5_slew_electrical.txt
-step_done reports
