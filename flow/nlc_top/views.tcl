@@ -49,6 +49,79 @@ rename ::set_driving_cell_on_all ::set_driving_cell
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name nlc_top_$corner -cell_name nlc_top $view_dir/nlc_top_$corner.lib
 
+# port limits
+# write_timing_model gives the ports no transition or load limit. Every
+# input port drives kit cells, whose pins take at most 320 ps, so that is
+# the input ports' max_transition. An output port's max_capacitance is the
+# load at which the model's own rise or fall transition reaches 320 ps,
+# interpolated in its tables, so that a chip that keeps within it keeps the
+# block's output drivers within the kit's limit. An output without a timing
+# arc gets no limit.
+set slew_limit 320.0
+set file [open $view_dir/nlc_top_$corner.lib]
+set lines [split [read $file] \n]
+close $file
+set pin ""
+set limits [dict create]
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
+    dict set limits $pin direction ""
+    continue
+  }
+  if {[regexp {^    (\}|bus\()} $line]} {
+    set pin ""
+  }
+  if {$pin eq ""} continue
+  if {[regexp {^      direction : (\w+);$} $line -> direction]} {
+    dict set limits $pin direction $direction
+  } elseif {[regexp {^      capacitance : } $line]} {
+    dict set limits $pin line $index
+  } elseif {[regexp {^        (rise|fall)_transition\(} $line]} {
+    regexp {index_1\("([^"]+)"\)} [lindex $lines [expr {$index + 1}]] -> loads
+    regexp {values\("([^"]+)"\)} [lindex $lines [expr {$index + 2}]] -> slews
+    set loads [split [string map {" " ""} $loads] ,]
+    set slews [split [string map {" " ""} $slews] ,]
+    set max_load [lindex $loads end]
+    for {set point 1} {$point < [llength $loads]} {incr point} {
+      lassign [lrange $loads [expr {$point - 1}] $point] load0 load1
+      lassign [lrange $slews [expr {$point - 1}] $point] slew0 slew1
+      if {$slew1 >= $slew_limit} {
+        set max_load [expr {$load0 + ($load1 - $load0) * ($slew_limit - $slew0) / ($slew1 - $slew0)}]
+        break
+      }
+    }
+    if {[lindex $slews 0] >= $slew_limit} {
+      error "pin $pin reaches $slew_limit ps at its smallest load in the $corner view"
+    }
+    if {![dict exists $limits $pin max_load] || $max_load < [dict get $limits $pin max_load]} {
+      dict set limits $pin max_load $max_load
+    }
+  }
+}
+set additions [dict create]
+dict for {pin limit} $limits {
+  set direction [dict get $limit direction]
+  if {![dict exists $limit line]} {
+    error "pin $pin has no capacitance in the $corner view"
+  }
+  if {$direction eq "input"} {
+    dict set additions [dict get $limit line] [format "      max_transition : %.1f;" $slew_limit]
+  } elseif {$direction eq "output" && [dict exists $limit max_load]} {
+    dict set additions [dict get $limit line] [format "      max_capacitance : %.2f;" [dict get $limit max_load]]
+  }
+}
+set file [open $view_dir/nlc_top_$corner.lib w]
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  if {$index == [llength $lines] - 1 && [lindex $lines $index] eq ""} break
+  puts $file [lindex $lines $index]
+  if {[dict exists $additions $index]} {
+    puts $file [dict get $additions $index]
+  }
+}
+close $file
+puts "Port limits: [dict size $additions] of [dict size $limits] pins"
+
 # The abstract follows the layout, not the corner, so the slow session writes it.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/nlc_top.lef
