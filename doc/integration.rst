@@ -429,7 +429,14 @@ committed.
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 The top's Liberty is written one corner a session, without the driving cell
-that the SDC puts on the clock ports. The SRAM macros (``fakeram7_64x256`` and
+that the SDC puts on the clock ports. Each input port carries a
+``max_transition`` of 320 ps, the limit of the kit cells behind it. Each
+output port carries a ``max_capacitance`` at which its modelled rise or fall
+transition reaches 320 ps, read from the view's own tables, or the table's
+largest load (184.32 fF) where the transition stays under 320 ps. At FF
+every output has that largest load. Five outputs that the design holds
+constant (``s_axi_bresp[0]``, ``s_axi_rresp[0]`` and three ``s_axi_rdata``
+bits) have no timing arc and no limit. The SRAM macros (``fakeram7_64x256`` and
 ``fakeregfile_128x64``) come with the kit's LEF and a Liberty view at TT
 only, and the kit has no layout for them, so their cells in the GDS are
 empty. The SDCs take their reference pins from ``at_mean_arrival`` in the
@@ -441,15 +448,16 @@ tool that reads them does not check the slew that a top brings to a tile.
 The cells behind the tile's input pins are kit cells with an input limit of
 320 ps, so each net into a tile must meet 320 ps at the tile's pin.
 Our own top does not (see Status below), and only the flat run
-(``make flat-slew``) shows it.
+(``make flat-slew``) shows it. The tile's views are read by the top's own
+flow, so they were left without the limit that the top's views now carry.
 
 Status
 ------
 
 The block is not signed off. All figures in this section come from the run
-of release 1.3 recorded in ``runs/2026-12-27-top-slew-stage.rst``: ``make
-signoff`` in a clone of ``03a12e3``, on the routed top of release 1.2
-through the slew stage on the routed database. The top's figures rest
+of release 1.4 recorded in ``runs/2026-12-27-top-slew-rounds.rst``: ``make
+signoff`` in a clone of ``9f0f74b``, on the routed top of release 1.2
+through the slew stage on the routed database with its repair rounds. The top's figures rest
 partly on the SRAMs' typical-only models and on the tile's timing views and
 abstract, so they are estimates.
 
@@ -461,7 +469,7 @@ abstract, so they are estimates.
      - ``nlc_top`` (estimates)
    * - sign-off verdict
      - SIGNOFF PASS, 27 checks passed
-     - not signed off; the open items below
+     - not signed off (SIGNOFF OPEN, 28 checks passed, static IR drop open); the open items below
    * - worst setup slack at SS, func and shift
      - +16.5 ps, +7,429 ps
      - +16.4 ps, +6,562 ps
@@ -470,7 +478,7 @@ abstract, so they are estimates.
      - +191.0 ps, +7,031 ps
    * - worst hold slack at SS, func and shift
      - +16.5 ps, +16.5 ps
-     - +13.2 ps, +13.2 ps
+     - +13.1 ps, +13.1 ps
    * - worst hold slack at FF, func and shift
      - +8.9 ps, +8.8 ps
      - +5.9 ps, +5.9 ps
@@ -498,13 +506,14 @@ The open items of the top, each listed in ``signoff/pending``:
    * - Item
      - Figure
      - Cause
-   * - slew
-     - 1 pin over at SS (``place5668/Y``, 321.8 ps), none at TT and FF, and
-       in the flat run 1,312 pins inside the tiles at SS (645 at FF), worst
-       942.8 ps
+   * - slew at the tile pins (own check ``make flat-slew``)
+     - the top's own pins meet the limit at every corner (worst 318.8 ps
+       at SS), but in the flat run 1,308 pins inside the tiles are over at
+       SS (645 at FF), worst 942.8 ps
      - broadcast nets into five to eight tiles whose trunks run over the
-       tiles, 401 um of wire for a span of at most 240 um; the tile's views
-       have no pin limit, so the top's repair left the tile pins alone
+       tiles, 401 um of wire for a span of at most 240 um. The tile's views
+       have no pin limit, so the top's repair and sign-off left the tile
+       pins alone.
    * - static IR drop
      - ``VDD`` 2.91%, ``VSS`` 4.94% against 2.0%
      - The sign-off takes 10.9 mW per ring SRAM where the requirements take

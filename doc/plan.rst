@@ -362,7 +362,11 @@ output slew is its own transition into the routed load. The last stage on
 the routed top gives the driver of each net over the limit the smallest
 size of its function that brings the net's cell pins within 90% of it,
 and routes only the nets that it changed
-(``runs/2026-12-27-top-slew-stage.rst``).
+(``runs/2026-12-27-top-slew-stage.rst``). That route moves the wires around
+the changed nets, which can take a net just under the limit over it, so the
+stage repeats its repair on its own new extraction, for at most three
+rounds, until no pin of the top is over the limit
+(``runs/2026-12-27-top-slew-rounds.rst``).
 
 Size of the top's own logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

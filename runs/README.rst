@@ -307,6 +307,15 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 0
      - 3,456.1, 61.9% utilization
+   * - top-slew-rounds
+     - top, slew stage of ``5034c0a`` with repair rounds on the second stage's database of ``top-skew`` (release 1.4)
+     - slew stage routed in two rounds (0 violations), GDS, sign-off run at both levels
+     - +16.4 (sign-off)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,456.1, 61.9% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -323,4 +332,5 @@ to 424 mV, and the VSS drop of the new grid's analysis to 40 mV, in
 ``top-ir-head-grid``), ``nlc_top_release.png`` (the final top of
 ``top-release-run``), ``nlc_top_eco.png`` (the final top of
 ``top-eco-reroute``), ``nlc_top_skew.png`` (the final top of ``top-skew``), ``nlc_top_slew.png``
-(the final top of ``top-slew-stage``).
+(the final top of ``top-slew-stage``, and byte for byte that of
+``top-slew-rounds``).

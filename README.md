@@ -10,7 +10,7 @@ and keeps its coefficients tracking by sign-error LMS. Eight correction tiles
 in a top (`nlc_top`) that holds the sample history, four delay rings of two
 SRAMs each, the kernel store and the AXI4-Lite registers.
 
-![The final top of release 1.3: the head with the kernel store and ring SRAMs at the west end, eight tiles in two rows around the spine, pass-through regions in the middle channel](runs/nlc_top_slew.png)
+![The final top of release 1.4: the head with the kernel store and ring SRAMs at the west end, eight tiles in two rows around the spine, pass-through regions in the middle channel](runs/nlc_top_slew.png)
 
 The specification is in `doc/`: *Boylebrook-NLC design plan* (`doc/plan.rst`),
 *Boylebrook-NLC interface* (`doc/interface.rst`, ports, registers and the
@@ -19,16 +19,16 @@ timing of every action) and *Boylebrook-NLC design review*
 
 ## Targets and results
 
-The figures below come from the run of release 1.3
-(`runs/2026-12-27-top-slew-stage.rst`): `make signoff` in a clone of
-`03a12e3` with the locked limits beside it, on the routed top of release 1.2
-through the new slew stage on the routed database, whose results up to the
+The figures below come from the run of release 1.4
+(`runs/2026-12-27-top-slew-rounds.rst`): `make signoff` in a clone of
+`9f0f74b` with the locked limits beside it, on the routed top of release 1.2
+through the slew stage with its repair rounds, whose results up to the
 second stage were kept under their checksums (the record says how). It gave
 "SIGNOFF PASS nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed
-off): 27 passed; open: ir, electrical". The column "Release 1.2" gives the
-run before it (`runs/2026-12-26-top-skew.rst`).
+off): 28 passed; open: ir". The column "Release 1.3" gives the run before
+it (`runs/2026-12-27-top-slew-stage.rst`).
 
-| Target | Limit | Release 1.3 | Release 1.2 | Source |
+| Target | Limit | Release 1.4 | Release 1.3 | Source |
 |---|---|---|---|---|
 | Throughput | at least 8.5 GS/s | 8.5016 GS/s | 8.5016 GS/s | bench, `test=workload` |
 | Latency, input register to output register | exactly 16 cycles | 16 | 16 | bench, every run |
@@ -40,10 +40,10 @@ run before it (`runs/2026-12-26-top-skew.rst`).
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, goals pass at both levels | same | outline, fixed at RTL freeze (`054e06b`) |
 | Tile utilization | 60% | 65.6% final (ceiling 72%) | same tile | `make check-utilization` |
 | Top utilization of placeable area | 52% | 61.9% final (ceiling 62.4%) | 61.9% | `make check-utilization` |
-| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS) | top +17.7 ps, flat +17.7 ps | whole `signoff run` at each level; `make flat-timing` |
-| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS) | top +1.1 ps, flat +1.1 ps | whole `signoff run` at each level; `make flat-timing` |
-| Port skew of core_clk | 47.05 ps | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF | 36.3 ps at SS | sign-off clocks |
-| Slew | 320 ps | 1 pin over at SS (`place5668/Y`, 321.8 ps), none at TT and FF; inside the tiles 1,312 pins at SS, worst 942.8 ps (`make flat-slew`) | 58 pins at SS, 452.1 ps; 1,398 in the tiles | sign-off electrical; `make flat-slew` |
+| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS) | top +16.4 ps, flat +16.4 ps | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS) | top +5.9 ps, flat +5.9 ps | whole `signoff run` at each level; `make flat-timing` |
+| Port skew of core_clk | 47.05 ps | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF | 36.2 ps at SS | sign-off clocks |
+| Slew | 320 ps | top's pins: none over at any corner (worst 318.8 ps at SS); inside the tiles 1,308 pins at SS, worst 942.8 ps (`make flat-slew`) | 1 pin at SS, 321.8 ps; 1,312 in the tiles | sign-off electrical; `make flat-slew` |
 | Data path register loads, tile | at most 16 | 16 | 16 | `make check-loads` on the final tile |
 | SLVT share | at most 28% a level | 0% at both levels | 0% | `make check-vt` on the final databases |
 | Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW) | same | whole `signoff run` at each level |
@@ -53,38 +53,19 @@ run before it (`runs/2026-12-26-top-skew.rst`).
 
 ## Status
 
-The design is not signed off. Releases 1.0 to 1.3 are declared below as
+The design is not signed off. Releases 1.0 to 1.4 are declared below as
 releases that are not signed off.
 
-The tile is signed off: the sign-off of release 1.3 gave "SIGNOFF PASS
+The tile is signed off: the sign-off of release 1.4 gave "SIGNOFF PASS
 nlc_tile: 27 passed" with the lock judged, and `signoff run --release`
-passed too. The top's final layout has 0
-router violations and passes the sign-off's routing, DRC and LVS, setup and
-hold in both modes at every corner, port skew at every corner, the tile
-abstract, the levels and the goals, and flat timing passes with all eight
-tiles. Its open items, each in `signoff/pending` with its figure, its cause
-and the attempts made:
+passed too. The top's final layout has 0 router violations and passes the
+sign-off's routing, DRC and LVS, setup and hold in both modes at every
+corner, port skew at every corner, slew, capacitance and fanout at every
+corner, the tile abstract, the levels and the goals, and flat timing passes
+with all eight tiles. One item of the top's sign-off is open, and one own
+check fails. Each stands in `signoff/pending` with its figure, its cause and
+the attempts made:
 
-- Slew: 1 pin over 320 ps at SS, `place5668/Y` at 321.8 ps, none at TT and
-  FF (release 1.2: 58 at SS). The slew stage on the routed database sizes
-  up the driver of every net over the limit, and the route of the nets
-  around this BUFx2 took its own net 1.8 ps over
-  (`runs/2026-12-27-top-slew-stage.rst`). The broadcast nets still bring up
-  to 942.8 ps into the tiles, where 1,312 pins are over the limit at SS (645
-  at FF): the tile's view has no pin limit, so neither the top's repair nor
-  its sign-off sees them, and the own check `make flat-slew` fails on them.
-  Their cause is the spine: about 960 east-west wires cross each of the
-  first two tile columns, its M4 is full, and the broadcast trunks run on M6
-  a median 25 um out over the tiles, so a net of at most 240 um span carries
-  401 um of wire, 116 um of it in drops to the tile pins (`make
-  spine-wires`, `runs/2026-12-27-top-spine-wires.rst`). Repeaters for the
-  tile pins missed in every form tried: on the routed top they found no
-  tracks, and before the route, as chains once per tile column, they bring
-  the tile pins within the limit at global route, but with the repair after
-  them the top would end over its utilization ceiling
-  (`runs/2026-12-27-top-slew-routed-repair.rst`). The tile pins need more
-  spine than the fixed outline gives, or fewer broadcast bits at the tile's
-  ports, both fixed at RTL freeze.
 - Static IR drop: 2.91% VDD and 4.94% VSS against the top's 2.0%. The
   locked limits add 5 mW to each ring SRAM's own 5.9 mW, which makes it
   10.9 mW where the requirements take 5 mW for IR analysis (1.63% and 2.39%
@@ -93,29 +74,49 @@ and the attempts made:
   (`runs/2026-12-26-top-ir-head-grid.rst`). At 5 mW the two levels' VSS
   drops add to 2.66% (tile 0.27%), within the requirements' 3% a rail, but
   over the top's 2.0% share.
+- The own check `make flat-slew`: the broadcast nets bring up to 942.8 ps
+  into the tiles, where 1,308 pins are over the limit at SS (645 at FF). The
+  tile's view has no pin limit, so neither the top's repair nor its sign-off
+  sees them. Their cause is the spine: about 960 east-west wires cross each
+  of the first two tile columns, its M4 is full, and the broadcast trunks
+  run on M6 a median 25 um out over the tiles, so a net of at most 240 um
+  span carries 401 um of wire, 116 um of it in drops to the tile pins (`make
+  spine-wires`, `runs/2026-12-27-top-spine-wires.rst`). Repeaters for the
+  tile pins missed in every form tried: on the routed top they found no
+  tracks, and before the route, as chains once per tile column, they bring
+  the tile pins within the limit at global route, but with the repair after
+  them the top would end over its utilization ceiling
+  (`runs/2026-12-27-top-slew-routed-repair.rst`). The tile pins need more
+  spine than the fixed outline gives, or fewer broadcast bits at the tile's
+  ports, both fixed at RTL freeze.
 
-## Release 1.3
+The top's own pins met the slew limit once the slew stage repeated its
+repair on its own extraction: release 1.3's last pin (`place5668/Y`,
+321.8 ps) took a BUFx3 in the second round (`runs/2026-12-27-top-slew-rounds.rst`).
 
-Release 1.3 is commit `03a12e3`: release 1.2's routed top through the slew
-stage on the routed database (`flow/nlc_top/slew.tcl`), which gives the
-driver of each net over the slew limit the smallest size of its function
-that brings the net within 90% of it and routes only the nets that it
-changed (`runs/2026-12-27-top-slew-stage.rst`), and the sign-off and own
-checks of `make signoff` on it, whose `runs/signoff.csv` is committed with
-this README. It is not signed off. `make signoff` ended with:
+## Release 1.4
+
+Release 1.4 is commit `9f0f74b`: release 1.2's routed top through the slew
+stage of `5034c0a`, which repeats its repair by driver sizes on each
+round's extraction until no pin of the top is over the limit
+(`runs/2026-12-27-top-slew-rounds.rst`), and the sign-off and own checks of
+`make signoff` on it, whose `runs/signoff.csv` is committed with this
+README. It is not signed off. `make signoff` ended with:
 
     SIGNOFF PASS nlc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN nlc_top (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN nlc_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
     signoff: 17 passed, 1 failed
 
 The failed own check is `flat-slew`. The hand-off views come from this
-run's final databases, the best routed top so far.
+run's final databases, the best routed top so far, and the top's Liberty
+views now carry port limits (max_transition on the inputs, max_capacitance
+on the outputs).
 
 `signoff run --release`, run after `make signoff` had written the figures
 to `runs/signoff.csv`, gave:
 
     SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL nlc_top (not signed off): 28 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL nlc_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 `make views` builds the hand-off views into `build/views/` (not committed):
 
@@ -128,9 +129,33 @@ to `runs/signoff.csv`, gave:
 | parasitics, one extraction for every corner | `build/views/NAME/NAME.spef` | yes | yes |
 | constraints, func and shift | `build/views/NAME/NAME_func.sdc`, `_shift.sdc` | yes | yes |
 
-NAME is `nlc_tile` or `nlc_top`. The run of release 1.3 built all of them
-(`make views` in `make signoff`, 273 s). *Boylebrook-NLC integration notes*
+NAME is `nlc_tile` or `nlc_top`. The run of release 1.4 built all of them
+(`make views` in `make signoff`, 259 s). *Boylebrook-NLC integration notes*
 (`doc/integration.rst`) describe them.
+
+## Release 1.3
+
+Release 1.3 is commit `03a12e3`: release 1.2's routed top through the slew
+stage on the routed database (`flow/nlc_top/slew.tcl`), which gives the
+driver of each net over the slew limit the smallest size of its function
+that brings the net within 90% of it and routes only the nets that it
+changed (`runs/2026-12-27-top-slew-stage.rst`), and the sign-off and own
+checks of `make signoff` on it, whose `runs/signoff.csv` was committed in
+`010e586`. It is not signed off. `make signoff` ended with:
+
+    SIGNOFF PASS nlc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN nlc_top (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 17 passed, 1 failed
+
+The failed own check is `flat-slew`.
+
+`signoff run --release`, run after `make signoff` had written the figures
+to `runs/signoff.csv`, gave:
+
+    SIGNOFF PASS nlc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL nlc_top (not signed off): 28 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.4 replaces its layout.
 
 ## Release 1.2
 
@@ -242,12 +267,16 @@ checks, each with a run on a bad input that must fail:
   branch is within both limits there.
 - The tile's view sets no transition limit at its input pins, so the
   top's sign-off passes slew at the tile pins unseen. `make flat-slew`
-  counts them in the flat run (1,312 pins at SS on release 1.3).
+  counts them in the flat run (1,308 pins at SS on release 1.4).
 - The slew stage sizes only the drivers of nets over the limit, so a net
   just under it can go over when the nets around it are routed again, as
-  `place5668` did by 1.8 ps. Its last 50 lines, the route of the changed
-  nets and the reports, repeat the second stage's, which was left as it is
-  so that its result stands under its checksum.
+  `place5668` did by 1.8 ps in release 1.3. The stage then repairs again on
+  its new extraction, at most three rounds, and each round's route works
+  the whole top (31 minutes for the second round's two nets). A net still
+  over after the third round stays over. The top's worst slew on release
+  1.4 is 318.8 ps at SS, 1.2 ps under the limit. The route of the changed
+  nets and the reports repeat the second stage's lines, which were left as
+  they are so that its result stands under its checksum.
 - The top's design-rule check ran on 126 of the die's 630 windows, as the
   command draws them; the other windows were not checked.
 - The detailed route stops after a fixed number of passes (30 for the tile,
@@ -256,7 +285,8 @@ checks, each with a run on a bad input that must fail:
   violations than its input. The top of release 1.0 reached 0 after 14
   passes and needed no round, the ECO stage's route of release 1.1 after 10
   passes, the second stage's route of release 1.2 after 4, and the slew
-  stage's route of release 1.3 after 6.
+  stage's route of release 1.3 after 6, and its second round in release 1.4
+  after 4.
 - Under another draw of mutants (`--seed 2`) the tile's control mutants reach
   15 of 20 (bar 14). The gating run adapts through valid gaps before its last
   read-back, which catches an accumulator that adds on invalid words. The five
