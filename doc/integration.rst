@@ -527,6 +527,8 @@ The figures of a later run replace these.
 
 Two checks covered only part of the design. The design-rule check ran on 126
 of the die's 630 windows, as the ``signoff`` command draws them, and found no
-violation there. The kit has no LVS deck, so the layout-versus-schematic
+violation there. A second draw (``--seed 2``) of 126 windows found none
+either, and the two draws together cover 173 of the 630 windows (counted by
+the windows' clipped extents), so 457 windows have not been checked. The kit has no LVS deck, so the layout-versus-schematic
 check traced the GDS's metal and vias to the cells' pins and extracted no
 device, and it took the SRAMs and tiles as their pins.

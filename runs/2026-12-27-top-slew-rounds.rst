@@ -144,5 +144,18 @@ The layout picture drawn from release 1.4's final database
 pixels) is byte for byte the picture of release 1.3, ``nlc_top_slew.png``,
 since one cell changed its size.
 
+A second draw of the design-rule check's windows on release 1.4's final
+layout (``signoff run --only drc --seed 2``, 22 minutes on 15 threads)
+passed::
+
+    PASS  drc          3 of 3 items passed, 1322 s
+            note: the deck ran on 126 of the die's 630 windows; --seed draws others
+
+The two draws cover 173 distinct windows of the 630, counted by the
+windows' clipped extents in the two runs' window files. A first attempt
+ran three draws (seeds 2, 3 and 4) side by side at five threads each; at its
+pace they would have needed over an hour, so they were stopped unfinished
+and seed 2 ran again alone.
+
 Still open: the 1,308 tile pins of the flat run, which need the spine's
 fix, and the static IR drop.

@@ -48,7 +48,7 @@ it (`runs/2026-12-27-top-slew-stage.rst`).
 | SLVT share | at most 28% a level | 0% at both levels | 0% | `make check-vt` on the final databases |
 | Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW) | same | whole `signoff run` at each level |
 | Router violations | none | 0 at both levels | 0 | flow reports, sign-off routing |
-| DRC and LVS | pass | pass at both levels (the top's DRC on 126 of 630 windows) | pass | sign-off drc, lvs |
+| DRC and LVS | pass | pass at both levels (the top's DRC on 126 of 630 windows; a second draw passed too, 173 windows in all) | pass | sign-off drc, lvs |
 | Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | same | floorplan check, `make scan-shift` |
 
 ## Status
@@ -278,7 +278,10 @@ checks, each with a run on a bad input that must fail:
   nets and the reports repeat the second stage's lines, which were left as
   they are so that its result stands under its checksum.
 - The top's design-rule check ran on 126 of the die's 630 windows, as the
-  command draws them; the other windows were not checked.
+  command draws them. A second draw (`signoff run --only drc --seed 2` on
+  release 1.4, 22 minutes on 15 threads) passed on 126 windows too, and the
+  two draws together cover 173 of the 630 windows, counted by the windows'
+  clipped extents. The other 457 windows were not checked.
 - The detailed route stops after a fixed number of passes (30 for the tile,
   16 for the top, 20 in the later stages on the routed top) and one short round
   of rip-up and reroute, whose result the top keeps only when it has fewer
