@@ -30,6 +30,7 @@
       "rtl/nlc_kernel_store.sv",
       "rtl/nlc_kernel_ctrl.sv",
       "rtl/nlc_lms.sv",
+      "rtl/nlc_lms_error.sv",
       "rtl/nlc_input_window.sv",
       "rtl/nlc_ring_sram.sv",
       "rtl/nlc_ring.sv",
@@ -52,7 +53,6 @@
       "+test=workload",
       "+test=history",
       "+test=terms",
-      "+test=lags",
       "+test=kernel",
       "+test=offsets",
       "+test=gating",
@@ -60,7 +60,8 @@
       "+test=resets",
       "+test=saturate",
       "+test=phase",
-      "+test=random"
+      "+test=random",
+      "+test=adapt"
     ]
   },
   "spec": "doc/interface.rst",

@@ -43,7 +43,7 @@ reading of the plan and the requirements.
      - medium
      - Ring lags run from 16 to 1,023, and a kernel write with a lower lag is
        refused with SLVERR.
-     - ``test=lags``
+     - ``test=phase``
    * - R4
      - 12-bit addresses and 32-bit data need 112 AXI4-Lite signals, and the
        pin plan had room for 77.
@@ -84,7 +84,7 @@ reading of the plan and the requirements.
      - Each registered reset is carried into the other domain and clears both
        halves of the handshake. A core reset answers a waiting request with
        SLVERR.
-     - ``test=axireset``, ``test=resets``
+     - ``test=axireset``, ``test=resets``, ``test=phase``
    * - R9
      - Two scan chains per tile hold about 2,000 flip-flops each, over the
        chain length limit.

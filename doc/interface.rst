@@ -181,16 +181,67 @@ ring (its ring samples are zero anyway).
 LMS adaptation
 ~~~~~~~~~~~~~~
 
-Each tile keeps one 24-bit accumulator per term. A word whose stage 13 edge
-is t13 adds ``s * b_k`` to accumulator k of its tile, where s = +1 when y >=
-0 and s = -1 otherwise, if the word is valid, e_k is 1 and ``CTRL.ADAPT``
-was 1 after edge t13-2.
+The coefficients adapt by sign-error LMS. Each basis is correlated with the
+sign of an error taken from the corrected output through a high-pass filter,
+the tenth difference. The filter removes the wanted signal when that lies low
+in the band, so what reaches the error is the intermodulation that the
+correction has not yet removed, and the update stops where the coefficients
+match the distortion. For output sample n the error is
+
+.. code-block:: text
+
+   e[n] = 252 y[n] - 210 (y[n-1] + y[n+1]) + 120 (y[n-2] + y[n+2])
+          - 45 (y[n-3] + y[n+3]) + 10 (y[n-4] + y[n+4]) - (y[n-5] + y[n+5])
+
+with y the 14-bit output samples as integers. It is formed modulo 2^16, as a
+16-bit two's complement number, and only its sign s[n] (+1, 0 or -1) is used.
+It wraps only when the true value reaches 32,768, for example with 32 LSB of
+output at f = 1/2, far outside the conditions below. The filter's
+gain at frequency f (in cycles per sample) is (2 sin(pi f))^10: 1,024 at
+f = 1/2, 32 at 1/4, 0.069 at 1/8 and 8.1e-5 at 1/16.
+
+Each tile keeps one 24-bit accumulator per term, and one word in 16 feeds
+them, so that one filter serves all eight phases. The top counts
+``core_clk`` edges modulo 16 in a counter that holds 0 after every edge at
+which the top core logic is in reset. A word with stage 0 at edge t0 is
+sampled when that counter held 0 after edge t0+11. A sampled word w counts
+when words also arrived with stage 0 at edges t0-1 and t0+1 (its neighbours
+w-1 and w+1 in the sample sequence), so that the error of all its samples
+is known. The top takes the three words' outputs at edge t0+16, and at edge
+t0+27 accumulator k of tile p adds ``s[8w+p] * b_k[8w+p]``, if e_k is 1 for
+word w and ``CTRL.ADAPT`` was 1 after edge t0+25. A core reset clears the
+accumulators and drops every contribution that has not been added.
+
+Adaptation converges on the distortion when the wanted signal has no power
+where the filter passes, in practice below f = 1/8, and when the
+intermodulation of the enabled terms reaches above about f = 1/4. Two terms
+that are nearly equal over that band, such as x[n]^3 and x[n-1]^2 x[n] for a
+signal low in the band, share the correction, and their coefficients can
+drift together along their difference. Noise in the upper band slows the
+update but does not bias it. The testbench holds the design to two cases,
+each with a valid word every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Terms and settings
+     - Requirement
+   * - two tones of 0.3 full scale at f = 0.0123 and 0.0377, rounded to 12 bits,
+       no distortion
+     - x[n]^2, x[n]^3, x[n-1]^2 x[n] and x[n-2]^3 from coefficients 0,
+       ``CTRL.STEP`` = 5
+     - every coefficient within 0.01 of zero for 60 epochs
+   * - two tones of 0.35 full scale at f = 0.12 and 0.15, through
+       x = s + 0.05 s^2 + 0.05 s^3 and rounded to 12 bits
+     - x[n]^2 and x[n]^3 from coefficients 0, ``CTRL.STEP`` = 0
+     - both coefficients within 0.0125 of 0.05 from epoch 30 on
 
 An epoch is 1,024 cycles. The top counts cycles in a 10-bit epoch counter
 that reset and restarts set to zero. A boundary happens at edge b when the
 counter held 1023 after edge b-1, unless a set change is in progress (see the
-kernel controller). Epoch k then holds the contributions of the words with
-t13 in (b_prev, b], where b_prev is the previous boundary or restart. At
+kernel controller). Epoch k then holds the contributions added at edges in
+(b_prev, b], where b_prev is the previous boundary or restart. At
 boundary b the top reads the eight snapshots of each term, adds them to a
 27-bit sum S_k, and forms
 
@@ -203,12 +254,13 @@ the value of ``CTRL.STEP`` after edge b-1. The new coefficients of the terms
 that the loaded set enables (k < NUM_TERMS) are written into the working copy
 at edge b+16, so words with stage 0 at edge b+16 or later use them. Other
 coefficients are left as they are. An update is pending from edge b to edge
-b+16.
+b+16, so the next operation of the kernel controller can start at edge b+17
+at the earliest.
 
 A restart at edge r sets the epoch counter to zero and clears the
-accumulators so that the words with t13 > r start a new epoch. Restarts
-happen 12 cycles after each set change (below), so the new epoch starts with
-the first word that uses the new set.
+accumulators so that the contributions added after edge r start a new epoch.
+Restarts happen 26 cycles after each set change (below), so the new epoch
+starts with the first word that uses the new set.
 
 Kernel controller
 -----------------
@@ -245,11 +297,11 @@ and it takes the first that applies of:
      - Working copy written (edge i)
    * - load
      - no set loaded since reset
-     - read of set ``gain`` at s+1
+     - read at s+1 of the set that ``gain`` held after edge s-1
      - s+2
    * - switch
      - registered gain state differs from the loaded index
-     - write-back of the working copy to the loaded index at s+1, read of the new set at s+2
+     - write-back of the working copy to the loaded index at s+1, read at s+2 of the set that ``gain`` held after edge s-1, even if ``gain`` has changed since
      - s+3
    * - AXI read of the loaded set
      - ``KCMD`` read, index equals the loaded index
@@ -276,18 +328,20 @@ and it takes the first that applies of:
 edge. Load, switch and a write of the loaded set are set changes. At edge i
 the new word replaces the working copy whole, the loaded flag is set and the
 loaded index takes the set's index. Words with stage 0 at edge i or later use
-the new set. The restart follows at edge i+12, and the controller is idle
-again from edge i+12, so the next operation can start at edge i+13. From
-edge s to edge i+12 no boundary happens. An AXI operation that is not a set
-change completes at s, s+1 or s+2 as the table gives, and the controller is
-idle again after that edge.
+the new set. The restart follows at edge i+26, and the controller is idle
+again from edge i+26, so the next operation can start at edge i+27. From
+edge s to edge i+26 no boundary happens. An AXI operation completes at s,
+s+1 or s+2 as the table gives. A write of the loaded set completes at s+1,
+when the store and the working copy are written, and keeps the controller
+busy until edge i+26 like any set change. After any other AXI operation the
+controller is idle again from its completion edge.
 
 These rules settle every case where requests meet on the store:
 
 - An LMS update pending at a gain change is finished first, so the
   write-back carries it and it never reaches another set.
 - A gain change waits for an AXI operation in progress, and an AXI request
-  waits for a gain change in progress, including its 12 settling cycles.
+  waits for a gain change in progress, including its 26 settling cycles.
   A write to the incoming set therefore lands after the switch, as a write
   of the loaded set, and is not lost.
 - A read of the loaded set returns the working copy, LMS updates included,
@@ -363,21 +417,25 @@ operation on set INDEX: with WRITE set the staging word is written to the
 set, else the set is read into the staging word. The write's B response
 comes only when the operation has completed, with OKAY, or with SLVERR if a
 staged lag is below 16 or the core is in reset. A refused write changes
-neither the store nor the working copy. The staging word changes at the edge
-at which a read completes, so a read of a staging register returns the old
+neither the store nor the working copy. KCMD itself takes INDEX and WRITE
+from every write to it, even one that is refused or answered SLVERR during a
+core reset. The staging word is loaded at the ``axi_clk`` edge that raises
+``bvalid`` for a KCMD read, so a read of a staging register returns the old
 contents until then.
 
 AXI timing
 ~~~~~~~~~~
 
-The slave takes one write and one read at a time. Write address and write
-data are taken independently (``awready`` while no address is held,
-``wready`` while no data is held). The write is carried out at the next
-``axi_clk`` edge after both are held. A register write takes effect at that
-edge a, and ``bvalid`` is high after it. For KCMD the request goes to
-the core at edge a, and the response follows at the first ``axi_clk`` edge
-at which the core's completion is seen. The address and data channels open
-again after the edge at which the response is taken.
+The slave takes one write and one read at a time. Write address, write data
+and read address are taken independently while transfers are allowed (see
+Resets), with ``awready`` high while no write address is held, ``wready``
+while no write data is held and ``arready`` while no read is held (a read is
+held from its address handshake to its R handshake). The write is carried
+out at the next ``axi_clk`` edge after both are held. A register write takes
+effect at that edge a, and ``bvalid`` is high after it. For KCMD the request
+goes to the core at edge a, and the response follows at the first
+``axi_clk`` edge at which the core's completion is seen. The address and
+data channels open again after the edge at which the response is taken.
 
 A read address accepted at edge a gives ``rvalid`` after edge a+2 (the next
 ``axi_clk`` edge), with the register's value after edge a, or for STATUS the
@@ -406,7 +464,7 @@ acts, and the tiles register the core reset once more at their pins.
    * - ``core_rst_n`` sampled high at edges h, h+1, ...
      - top out of reset from edge h+2, tiles from h+3, first word taken at edge h+2
    * - ``axi_rst_n`` sampled low at ``axi_clk`` edge e
-     - no AXI transfer taken from the next ``axi_clk`` edge, register block in reset from the second
+     - no transfer taken on any AXI channel and no response offered from the next ``axi_clk`` edge (every ready and valid output is low after edge e), register block in reset from the second (edge R)
    * - ``axi_rst_n`` sampled high from ``axi_clk`` edge h
      - first transfer taken at the second ``axi_clk`` edge after h
 
@@ -414,24 +472,37 @@ The minimum length of ``core_rst_n`` is two ``core_clk`` cycles. Two are
 needed because the tiles leave reset one cycle after the top's output
 registers, which must clear a word that a tile still sends in that cycle,
 and because the register block must see the core reset at one ``axi_clk``
-edge. The minimum length of ``axi_rst_n`` is one ``axi_clk`` cycle, which the
-core sees for two cycles.
+edge. The minimum length of ``axi_rst_n`` is one ``axi_clk`` cycle. The core
+sees an AXI reset from the register block's first reset edge R to one
+``core_clk`` edge after its last, so at edges R and R+1 for a one-cycle
+reset.
 
 A core reset clears the sample history, the window, the valid pipeline, the
 word count that zeroes early ring samples, the accumulators, the epoch
 counter, the pending update, the working copy and the loaded flag. It drops
 every word in flight, so ``chan_valid`` is low after edge e+2 until the first
 word after reset arrives. It leaves the store and the registers of the
-``axi_clk`` domain as they are. While the register block sees the core in
-reset, a KCMD request or a STATUS read answers SLVERR, and a KCMD request that
-was waiting for the core is completed with SLVERR.
+``axi_clk`` domain as they are.
+
+The register block sees the top core logic two ``core_clk`` cycles late, so
+at ``axi_clk`` edge a it sees the state that the top had at edge a-2. With
+``core_rst_n`` sampled low at edge e and high from edge h, it sees the reset
+at the ``axi_clk`` edges from e+4 to h+3. A KCMD write carried out at such an
+edge answers SLVERR without reaching the core, and a KCMD request that is
+waiting for the core is completed with SLVERR at the first such edge. Note
+that a KCMD write carried out at edge h+2 or h+3, after the top has left
+reset, still answers SLVERR. An operation that the core completed before the
+reset is answered with its own result (OKAY, or SLVERR for a refused write),
+and a KCMD read completed that way also loads the staging word. A STATUS read
+accepted at edge a answers SLVERR and reads zero when the top was in reset at
+edge a.
 
 An AXI reset returns every register of the ``axi_clk`` domain to its reset
 value, so correction and adaptation stop, on the words that the timing table
-gives. It drops a KCMD request. If the
-core is carrying out that request, the operation finishes but its completion
-is dropped, so the next request after the reset gets its own answer. The
-store, the working copy and the data path keep running.
+gives. It drops a KCMD request. If the core started that request before
+edge R, the operation is carried out but its completion is dropped, so the
+next request after the reset gets its own answer. The store, the working
+copy and the data path keep running.
 
 The pass-through stages have no reset, so ``peer_out`` keeps running through
 either reset.

@@ -7,7 +7,9 @@ the full-band satellite digitizer. Every ``core_clk`` cycle it takes eight
 samples to the channelizer, exactly 16 cycles later, so it sustains 8.5 GS/s
 at 1.0625 GHz. A selected-term Volterra model regenerates the second- and
 third-order intermodulation of the LNA and ADC from delayed samples and
-subtracts it. Sign-error LMS keeps the coefficients tracking.
+subtracts it. Sign-error LMS keeps the coefficients tracking, with an error
+taken from the corrected output's upper band, where the wanted signal is
+absent and the remaining intermodulation shows.
 
 The design has two sign-off levels. ``nlc_tile`` computes one output phase
 and is hardened once and placed eight times (``u_tile0`` to ``u_tile7``).
@@ -30,14 +32,46 @@ leaves the 14-bit output two bits of headroom. With every term disabled the
 output is the sign-extended input.
 
 An accumulator adds at most 2^11 per cycle, so 1,024 cycles reach at most
-2^21 and 24 bits cannot overflow within an epoch. The sum over eight tiles
-needs 27 bits.
+2^21 and 24 bits cannot overflow within an epoch (and only one word in 16
+adds). The sum over eight tiles needs 27 bits.
 
 As an example, take one term x[n] * x[n-3] with a coefficient of -0.05,
 held as -419,430 in Q1.23, and the samples 0.5 and 0.25. The basis is 0.125
 (256 LSB). The tiles see the coefficient as -1,639 in Q1.15, the exact
 product is -419,584 in units of 2^-26, and it rounds to -12.8, so -13 output
 LSB. The output is x[n] + 13 LSB.
+
+LMS error
+---------
+
+Correlating each basis with the sign of the whole output does not find the
+distortion. The output is mostly the wanted signal, so for an odd-order
+basis sign(y) b is about |x|^3 in nearly every sample and the coefficient
+walks to its limit, and for an even-order basis and a symmetric signal the
+product averages to zero. So the error is the output's tenth difference,
+whose gain (2 sin(pi f))^10 is 1,024 at half the sample rate and 83 dB below
+that at f = 1/8. A wanted signal below f = 1/8 leaves almost nothing in it,
+while the products of the second- and third-order terms, which reach two and
+three times the signal's frequencies, pass. The update's fixed point is then
+where the correction cancels the distortion in that band. The interface
+gives the exact filter, the input conditions and the two cases that the
+testbench checks.
+
+The filter needs five samples on either side, from the words before and
+after. It works modulo 2^16, which wraps only for output far outside the
+conditions of adaptation and costs 50 um2 less than the 24 bits of an exact
+result. Eight filters, one a phase, would cost about 3,000 cells by our
+estimate in a top that is near its utilization ceiling, so we
+form the error for one word in 16 with one filter. At the stage 16 edge of a
+sampled word the top copies its eight outputs and the five on either side
+into an 18-sample window. The window shifts by one sample a cycle, and the
+filter takes two register stages a phase, so the eight signs are ready at
+stage 25 and reach the tiles from a register at stage 26. Each tile holds
+the sampled word's bases and term enables from stage 14, and its pin
+register for the sign feeds the accumulators at stage 27, before the next
+sampled word's bases replace them at stage 30. One word in 16 gives each
+term 512 products an epoch, so for the same speed ``CTRL.STEP`` must be 4
+smaller than a full-rate update would need.
 
 Pipeline
 --------
@@ -93,7 +127,8 @@ channelizer aligned.
      - top
 
 The tile delays x[n] from stage 3 to stage 13 for the subtraction, and each
-basis from stage 8 to stage 13, where it meets sign(y) at the accumulators.
+basis from stage 8 to stage 13. A sampled word's bases wait from there in a
+hold register until its error sign comes back at stage 27.
 Windows and rings advance only on valid words. The compute pipeline runs
 every cycle, and valid travels with the data.
 
@@ -102,8 +137,9 @@ not gated, and each stage of the term is clock gated by the enable arriving
 at it, so samples already in flight drain when a term is disabled and a newly
 enabled term fills with its own first sample. The adder tree takes zero from
 a term whose enable is low. Each accumulator's clock gate opens when
-adaptation, valid and the term's enable are all on, at an epoch clear, and
-during reset, because a synchronous reset needs a clock edge to act.
+adaptation, a nonzero error sign and the held enable of its term are all on,
+at an epoch clear, and during reset, because a synchronous reset needs a
+clock edge to act.
 
 A word's coefficients are applied at stage 9, seven cycles after its lags and
 enables are fixed at stage 1. So the top delays the coefficients of the
@@ -124,8 +160,10 @@ Top:
 - the kernel controller with the ``fakeram7_64x256`` store behind its
   wrapper, the working copy, the loaded flag and index, and the coefficient
   delay;
-- the LMS unit: epoch counter, snapshot readout, 27-bit sum, shift, 24-bit
-  saturating update and commit;
+- the LMS unit: epoch counter, sample counter, snapshot readout, 27-bit sum,
+  shift, 24-bit saturating update and commit;
+- the LMS error unit: the sampled word's window, the tenth-difference filter
+  and the sign register toward the tiles;
 - the AXI4-Lite register block on ``axi_clk`` and the request handshake into
   the core;
 - reset distribution for both domains;
@@ -134,7 +172,8 @@ Top:
 
 Tile: input registers, factor selects, product chain, coefficient
 multipliers, adder tree, subtract and saturate, the enable pipeline with its
-clock gates, and the LMS accumulators with their snapshot bank and readout.
+clock gates, the hold register of the sampled word's bases, and the LMS
+accumulators with their snapshot bank and readout.
 
 The LMS readout after a boundary at edge b sends one term index per cycle
 from edge b+1. Each tile returns that term's snapshot from a register two

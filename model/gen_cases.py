@@ -119,6 +119,17 @@ class Extremes:
         return samples
 
 
+class Alternating:
+    """A level with a square wave at half the sample rate on it."""
+
+    def __init__(self, level, swing):
+        self.high = clip12(level + swing)
+        self.low = clip12(level - swing)
+
+    def __call__(self):
+        return [self.high if p % 2 == 0 else self.low for p in range(nlc.PHASES)]
+
+
 class NearFull:
     """Mostly near full-scale samples of either sign, with random low bits.
 
@@ -334,6 +345,7 @@ class Run:
         self.event_index = 0
         self.last = self.model.outputs()
         self.axi_pins = dict(self.master.pins)
+        self.forced = {}
 
         self.core_rst_n = 0
         self.axi_rst_n = 0
@@ -376,6 +388,7 @@ class Run:
         if axi_line:
             self.axi_rst_line = self.axi_rst_n
             self.axi_pins = self.master.drive(c, self.last, self.axi_rst_line == 0)
+            self.axi_pins.update(self.forced)
 
         if self.core_rst_n:
             if 0 < self.core_low_run < 2:
@@ -525,13 +538,16 @@ class Run:
     def kernel_read(self, index, expect=None):
         """KCMD read of a set and a read of every staging register."""
         self.write(ADDR_KCMD, index)
-        coefficients = [nlc.to_signed(self.read(nlc.ADDR_KCOEF + 4 * k), 24)
-                        for k in range(nlc.MAX_TERMS)]
-        lags = [self.read(nlc.ADDR_KLAG + 4 * r) for r in range(nlc.NUM_RINGS)]
-        word = KernelWord(coefficients, lags, self.read(nlc.ADDR_KEN))
+        word = self.read_staging()
         if expect is not None and word != expect:
             raise RuntimeError("%s: set %d reads %r, expected %r" % (self.name, index, word, expect))
         return word
+
+    def read_staging(self):
+        coefficients = [nlc.to_signed(self.read(nlc.ADDR_KCOEF + 4 * k), 24)
+                        for k in range(nlc.MAX_TERMS)]
+        lags = [self.read(nlc.ADDR_KLAG + 4 * r) for r in range(nlc.NUM_RINGS)]
+        return KernelWord(coefficients, lags, self.read(nlc.ADDR_KEN))
 
     # resets
     def boot(self, cycles=10):
@@ -729,8 +745,7 @@ def run_terms():
     return run
 
 
-def run_lags():
-    run = Run("lags", phase=0, seed=41)
+def lag_range(run):
     run.stream(TwoTone(42, noise=0.03), full_rate)
     run.boot()
     run.program_terms([
@@ -775,7 +790,6 @@ def run_lags():
     run.kernel_write(3, kernel([0.1] * 8, [16, 16, 1023, 1023], 0xFF))
     run.kernel_read(3)
     run.step(40)
-    return run
 
 
 def run_kernel():
@@ -997,6 +1011,139 @@ def background_traffic(run, count, rng):
             run.post_write(0x0C, rng.getrandbits(32), expect=None, **delays)
 
 
+def started_at(run, cycle, kind, index):
+    found = [event for event in run.events_since(cycle, "op") if event[0] == cycle]
+    if found != [(cycle, "op", kind, index)]:
+        raise RuntimeError("%s: expected %s of set %d to start at %d, found %r" % (
+            run.name, kind, index, cycle, run.events_since(cycle - 4, "op")[:3]))
+
+
+def kernel_writes_against_core_reset(run, rng, indices):
+    """KCMD writes carried out at axi_clk edge a, with a core reset sampled at a, a+1 or a+2.
+
+    The core starts the write at a+1 and writes the store at a+2. A reset
+    sampled at a stops it, so the write answers SLVERR and changes nothing.
+    From a+1 on the write has completed before the top goes into reset, and
+    it must answer OKAY with the new word in the store.
+    """
+    run.pulse_core_reset(2)
+    for operation in ("write_other", "write_loaded"):
+        for offset in (0, 1, 2):
+            run.settle()
+            run.until(run.model.controller_idle, 100, "idle controller")
+            loaded = run.model.loaded_index
+            if operation == "write_loaded":
+                index = loaded
+            else:
+                index = rng.choice([candidate for candidate in indices if candidate != loaded])
+            before = run.model.store[index]
+            word = tweak(rng, before)
+            run.stage(word)
+
+            carry = run.next_axi_line() + 2
+            reset = carry + offset
+            run.at(reset, lambda: setattr(run, "core_rst_n", 0))
+            run.at(reset + 2, lambda: setattr(run, "core_rst_n", 1))
+            expect = SLVERR if offset == 0 else OKAY
+            run.finish(run.post_write(ADDR_KCMD, KCMD_WRITE | index, expect=expect))
+            started_at(run, carry + 1, operation, index)
+
+            # the store, and for the loaded set the copy loaded after the reset
+            run.step(max(0, reset + 8 - run.cycle))
+            run.until(run.model.controller_idle, 100, "load after the core reset")
+            stored = before if offset == 0 else word
+            if run.model.store[index] != stored:
+                raise RuntimeError("%s: set %d holds %r" % (run.name, index, run.model.store[index]))
+            if operation == "write_loaded" and run.model.wc != stored:
+                raise RuntimeError("%s: set %d loaded as %r" % (run.name, index, run.model.wc))
+            run.kernel_read(index, expect=stored)
+
+
+def kernel_completions_against_core_reset(run, rng, indices):
+    """KCMD reads and a refused write that complete at axi_clk edge x, against a core reset.
+
+    A gain switch holds the request back, so that the core starts it at an
+    axi_clk edge and completes it at x. The reset is sampled at x-2, x-1 or x.
+    At x-1 it puts the top in reset at x+1, before the register block takes
+    the completion at x+2, and the completion must survive it. A read then
+    answers OKAY and loads the staging word. At x-2 the operation is stopped.
+    """
+    run.pulse_core_reset(2)
+    for operation in ("read_loaded", "read_other", "refused"):
+        for offset in (-2, -1, 0):
+            run.settle()
+            run.until(run.model.controller_idle, 100, "idle controller")
+            loaded = run.model.loaded_index
+            target = rng.choice([candidate for candidate in indices if candidate != loaded])
+            other = [candidate for candidate in indices if candidate not in (loaded, target)][0]
+            index = target if operation == "read_loaded" else other
+            before = run.model.store[other]
+            if operation == "refused":
+                run.stage(tweak(rng, before, low_lag=True))
+            else:
+                run.stage(random_word(rng))
+            staged = run.model.staging_word()
+
+            # The switch starts at the edge after the gain change and the
+            # request waits until the controller is idle again.
+            if (run.cycle + 5 + nlc.SETTLE - run.phase) & 1:
+                run.step()
+            switch = run.cycle + 1
+            start = switch + 4 + nlc.SETTLE
+            complete = start + 2 if operation == "read_other" else start
+            reset = complete + offset
+            run.gain_state = target
+            run.at(reset, lambda: setattr(run, "core_rst_n", 0))
+            run.at(reset + 2, lambda: setattr(run, "core_rst_n", 1))
+            answered = operation != "refused" and offset > -2
+            command = KCMD_WRITE | other if operation == "refused" else index
+            run.finish(run.post_write(ADDR_KCMD, command, expect=OKAY if answered else SLVERR))
+            started_at(run, switch, "switch", target)
+            if reset + 2 > start:
+                started_at(run, start, operation, index)
+
+            run.step(max(0, reset + 8 - run.cycle))
+            run.until(run.model.controller_idle, 100, "load after the core reset")
+            if run.model.store[other] != before:
+                raise RuntimeError("%s: set %d changed after %s" % (run.name, other, operation))
+            word = run.read_staging()
+            expected = run.model.store[index] if answered else staged
+            if word != expected:
+                raise RuntimeError("%s: staging word %r after %s of set %d, expected %r" % (
+                    run.name, word, operation, index, expected))
+
+
+def responses_against_axi_reset(run, control, terms):
+    """A write and a read response held by the master over an AXI reset of one axi_clk cycle.
+
+    axi_rst_n is sampled low at axi_clk edge e and the master raises bready
+    and rready from the next line. Both valids must be low after e, so that
+    neither response is taken at e+1.
+    """
+    run.settle()
+    write = run.post_write(ADDR_CTRL, ctrl(correct=1, adapt=0, step=9), expect=None, ready_delay=40)
+    read = run.post_read(ADDR_ID, expect=None, ready_delay=40)
+    run.until(lambda: run.last["s_axi_bvalid"] and run.last["s_axi_rvalid"], 40, "held responses")
+    line = run.next_axi_line()
+    run.at(line, lambda: setattr(run, "axi_rst_n", 0))
+    run.at(line + 2, lambda: setattr(run, "axi_rst_n", 1))
+    run.at(line + 2, lambda: run.forced.update(s_axi_bready=1, s_axi_rready=1))
+    run.at(line + 6, run.forced.clear)
+    run.step(line + 1 - run.cycle)
+    if run.last["s_axi_bvalid"] or run.last["s_axi_rvalid"]:
+        raise RuntimeError("%s: a response is offered after axi_rst_n is sampled low" % run.name)
+    run.step(6)
+    for transfer in (write, read):
+        if transfer.response is not None or not transfer.dropped:
+            raise RuntimeError("%s: a held response was taken over the AXI reset" % run.name)
+
+    # the first accesses after the reset
+    if run.read(ADDR_CTRL) != 0:
+        raise RuntimeError("%s: CTRL survived the AXI reset" % run.name)
+    run.write(ADDR_CTRL, control)
+    run.program_terms(terms)
+
+
 def run_axireset():
     run = Run("axireset", phase=0, seed=81)
     rng = random.Random(82)
@@ -1100,10 +1247,10 @@ def run_axireset():
         loaded = run.model.loaded_index
         target = (loaded + 1) % 3
         other = 3 - loaded - target
-        if (run.cycle + 17 - lead - run.phase) & 1:
+        if (run.cycle + 5 + nlc.SETTLE - lead - run.phase) & 1:
             run.step()
         change = run.cycle
-        begin = change + 17 - lead
+        begin = change + 5 + nlc.SETTLE - lead
         run.gain_state = target
         command = run.post_write(ADDR_KCMD, other, expect=None)
         run.at(begin, lambda: setattr(run, "axi_rst_n", 0))
@@ -1118,6 +1265,9 @@ def run_axireset():
         run.write(ADDR_CTRL, ctrl(correct=1, adapt=1, step=4))
         run.program_terms(WORKLOAD_TERMS)
         run.step(30)
+
+    # held responses over an AXI reset
+    responses_against_axi_reset(run, ctrl(correct=1, adapt=1, step=4), WORKLOAD_TERMS)
     run.step(60)
     return run
 
@@ -1183,6 +1333,10 @@ def run_resets():
         if kind != "core":
             reprogram(run, WORKLOAD_TERMS, control)
         run.step(rng.randint(3, 12))
+
+    # operations completed just before a core reset
+    kernel_writes_against_core_reset(run, rng, range(4))
+    kernel_completions_against_core_reset(run, rng, range(4))
     run.step(40)
     return run
 
@@ -1226,11 +1380,13 @@ def run_saturate():
     run.gain_state = 1
     run.step(200)
 
-    # sign(y) * b keeps one sign, so STEP 0 drives the coefficient to its bound
+    # With a small square wave at half the sample rate on a level, x^2 and
+    # the error alternate in step, so STEP 0 drives the coefficient to its
+    # bound. The swing keeps the error far below the 2^15 where it wraps.
     run.watch = None
     run.program_terms([term(0, 0), term(0, ZERO), term(ZERO, 1), term(ZERO, 2, 0, 1),
                        term(3, 3, 3, 1), term(ZERO, ZERO)])
-    run.stream(Uniform(103, 0, 2047))
+    run.stream(Alternating(512, 16))
     run.kernel_write(2, KernelWord([high - 1000, 0, 0, 0, 0, 0, 0, 0], [16, 17, 18, 19], 0x3F))
     run.gain_state = 2
     run.next_event("landed")
@@ -1238,7 +1394,7 @@ def run_saturate():
     run.step(20)
     if run.model.wc.coefficients[0] != high:
         raise RuntimeError("saturate: coefficient 0 reads %d" % run.model.wc.coefficients[0])
-    run.stream(Uniform(104, -2048, 0))
+    run.stream(Alternating(-512, 16))
     run.kernel_write(2, KernelWord([low + 1000, 0, 0, 0, 0, 0, 0, 0], [16, 17, 18, 19], 0x3F))
     run.next_event("commit")
     run.step(20)
@@ -1251,8 +1407,7 @@ def run_saturate():
     return run
 
 
-def run_phase():
-    run = Run("phase", phase=1, seed=111)
+def switch_with_read(run):
     rng = random.Random(112)
     run.stream(TwoTone(113), full_rate)
     run.boot()
@@ -1284,6 +1439,23 @@ def run_phase():
     run.step(60)
     run.kernel_read(3)
     run.step(30)
+
+
+def run_phase():
+    run = Run("phase", phase=1, seed=111)
+    rng = random.Random(114)
+    lag_range(run)
+
+    # both resets, then the switch with a read in flight
+    run.settle()
+    switch_with_read(run)
+
+    # reset tests in this phase
+    run.kernel_write(1, random_word(rng, 0x3F))
+    kernel_writes_against_core_reset(run, rng, (0, 1, 3))
+    kernel_completions_against_core_reset(run, rng, (0, 1, 3))
+    responses_against_axi_reset(run, ctrl(correct=1, adapt=1, step=5), WORKLOAD_TERMS)
+    run.step(40)
     return run
 
 
@@ -1360,8 +1532,64 @@ def run_random():
     return run
 
 
-RUNS = [run_workload, run_history, run_terms, run_lags, run_kernel, run_offsets, run_gating,
-        run_axireset, run_resets, run_saturate, run_phase, run_random]
+# adaptation
+# The first part is a clean input, on which every coefficient must stay near
+# zero. The second adds a known second- and third-order distortion, whose
+# coefficients the terms x^2 and x^3 must find. Both tolerances are the
+# interface's (LMS adaptation), so a miss stops the generator.
+CLEAN_TOLERANCE = 0.01
+DISTORTION = (0.05, 0.05)
+DISTORTION_TOLERANCE = 0.0125
+DISTORTION_SETTLED = 30
+
+
+def read_coefficients(run, count):
+    word = run.kernel_read(0)
+    return [value / float(1 << 23) for value in word.coefficients[:count]]
+
+
+def run_adapt():
+    run = Run("adapt", phase=1, seed=131)
+    run.stream(TwoTone(132, tones=((0.3, 0.0123), (0.3, 0.0377)), noise=0.0,
+                       second=0.0, third=0.0, memory=0.0), full_rate)
+    run.boot()
+    run.program_terms([
+        term(0, 0),
+        term(0, 0, 0, 1),
+        term(1, 1, 0, 1),
+        term(2, 2, 2, 1),
+    ])
+    run.kernel_write(0, kernel([0.0] * 8, [16, 16, 16, 16], 0x0F))
+    run.write(ADDR_CTRL, ctrl(correct=1, adapt=1, step=5))
+    for epoch in range(1, 61):
+        run.next_event("commit", limit=1100)
+        if epoch % 10 == 0:
+            values = read_coefficients(run, 4)
+            worst = max(abs(value) for value in values)
+            print("adapt clean epoch %2d: %s" % (epoch, " ".join("%+.5f" % v for v in values)))
+            if worst > CLEAN_TOLERANCE:
+                raise RuntimeError("adapt: coefficient %.5f after %d epochs on a clean input" % (worst, epoch))
+
+    run.stream(TwoTone(133, tones=((0.35, 0.12), (0.35, 0.15)), noise=0.0,
+                       second=DISTORTION[0], third=DISTORTION[1], memory=0.0))
+    run.write(ADDR_CTRL, ctrl(correct=1, adapt=1, step=0))
+    run.kernel_write(0, kernel([0.0] * 8, [16, 16, 16, 16], 0x03))
+    for epoch in range(1, 41):
+        run.next_event("commit", limit=1100)
+        if epoch % 10 == 0:
+            values = read_coefficients(run, 2)
+            print("adapt distorted epoch %2d: %s" % (epoch, " ".join("%+.5f" % v for v in values)))
+            if epoch >= DISTORTION_SETTLED:
+                for value, target in zip(values, DISTORTION):
+                    if abs(value - target) > DISTORTION_TOLERANCE:
+                        raise RuntimeError("adapt: coefficient %.5f after %d epochs, distortion %.3f"
+                                           % (value, epoch, target))
+    run.step(20)
+    return run
+
+
+RUNS = [run_workload, run_history, run_terms, run_kernel, run_offsets, run_gating,
+        run_axireset, run_resets, run_saturate, run_phase, run_random, run_adapt]
 
 
 def main():
@@ -1379,6 +1607,71 @@ README = """Bench vectors
 Every ``.hdr`` and ``.vec`` file here is generated by ``python3 model/gen_cases.py``
 from the reference model and must not be edited by hand. Run the command again
 after a change to the model or to a scenario, and commit its output with it.
+
+Each pair is one run of the testbench (``+test=NAME``). The ``.hdr`` file gives
+the line count and the divider phase, which is the parity of the ``core_clk``
+edges that are also ``axi_clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Phase
+     - Scenarios
+   * - ``workload``
+     - 0
+     - Full-rate stream with adaptation over four epochs. It prints the
+       throughput and latency figures and gives the activity for power.
+   * - ``history``
+     - 0
+     - Ring lags near 1,023 and a core reset in mid-stream, after which the
+       history from before the reset reads as zero.
+   * - ``terms``
+     - 0
+     - Write-back of an adapted set with disabled terms at a gain switch, and
+       a sweep of every factor source through every term.
+   * - ``kernel``
+     - 0
+     - Load after reset at a held gain state, reads and writes of the loaded
+       set, a switch right after a boundary, and a write to the incoming set.
+   * - ``offsets``
+     - 0
+     - Gain switches that move ring word offsets, at full rate and in valid
+       gaps.
+   * - ``gating``
+     - 0
+     - Terms disabled and enabled with samples in flight, adaptation off across
+       a switch, and a core reset in mid-epoch.
+   * - ``axireset``
+     - 0
+     - Each reset against a waiting KCMD request, each reset alone in
+       mid-traffic, SLVERR while the core is in reset, and a write and a read
+       response held by the master over a one-cycle AXI reset.
+   * - ``resets``
+     - 0
+     - Core, AXI and both resets at every offset from a KCMD carry-out, then
+       KCMD writes, reads and a refused write that complete just before a
+       core reset.
+   * - ``saturate``
+     - 0
+     - Output saturation at both bounds and coefficients driven to both
+       bounds by the LMS.
+   * - ``phase``
+     - 1
+     - Ring lags 16 and 1,023, refused writes with a lag below 16 and writes
+       to reserved staging bytes. After both resets, a gain switch with a KCMD
+       read of the incoming set in flight. Last, the KCMD tests of
+       ``resets`` and the held responses of ``axireset`` in this phase.
+   * - ``random``
+     - 1
+     - Random AXI traffic, gain changes, valid patterns and resets.
+   * - ``adapt``
+     - 1
+     - Adaptation on a clean two-tone input for 60 epochs (every coefficient
+       stays near zero), then on two tones with a known second- and
+       third-order distortion for 40 epochs (the coefficients of x^2 and x^3
+       find it). The generator stops when a coefficient read misses the
+       interface's tolerance.
 """
 
 

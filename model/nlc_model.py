@@ -14,15 +14,22 @@ KERNEL_SETS = 64
 MIN_RING_LAG = 16
 LATENCY = 16
 EPOCH_LAST = 1023
-SETTLE = 12
+SETTLE = 26
 COMMIT_DELAY = 16
 
 OKAY = 0
 SLVERR = 2
 ID_VALUE = 0x4E4C0000 | (NUM_TERMS << 8) | 0x01
 
-TOP_STAGES = (0, 1, 2, 14, 15, 16)
-TILE_STAGES = tuple(range(3, 14))
+# stages 17 to 26 are the LMS error unit's, 27 the tiles' error pin register
+TOP_STAGES = (0, 1, 2) + tuple(range(14, 27))
+TILE_STAGES = tuple(range(3, 14)) + (27,)
+LAST_STAGE = 27
+
+# LMS error: one word in 16, tenth difference of the output modulo 2^16
+SAMPLE_SPACING = 16
+ERROR_REACH = 5
+ERROR_TAPS = (-1, 10, -45, 120, -210, 252, -210, 120, -45, 10, -1)
 
 # register addresses
 ADDR_ID = 0x000
@@ -97,17 +104,19 @@ ZERO_WORD = KernelWord([0] * MAX_TERMS, [0] * NUM_RINGS, 0)
 
 
 class Word:
-    """An input word on its way from stage 0 to stage 16."""
+    """An input word on its way from stage 0 to the LMS accumulators."""
 
-    __slots__ = ("data", "out", "unknown", "terms", "deltas", "adapt")
+    __slots__ = ("data", "out", "unknown", "terms", "bases", "deltas", "adapt", "sampled")
 
     def __init__(self, data):
         self.data = data
         self.out = 0
         self.unknown = False
         self.terms = ()
-        self.deltas = ()
+        self.bases = ()
+        self.deltas = None
         self.adapt = 0
+        self.sampled = False
 
 
 class Operation:
@@ -191,9 +200,12 @@ class NlcModel:
         self.store = [None] * KERNEL_SETS
 
         # stage k of the valid pipeline is pipe[k]
-        self.pipe = collections.deque([None] * (LATENCY + 1), LATENCY + 1)
+        self.pipe = collections.deque([None] * (LAST_STAGE + 1), LAST_STAGE + 1)
         self.acc = [0] * MAX_TERMS
         self.acc_known = True
+        self.done = 0
+        self.done_resp = OKAY
+        self.done_word = ZERO_WORD
         self._reset_top()
 
     # top core logic at a reset edge
@@ -211,10 +223,8 @@ class NlcModel:
         self.restart_edge = None
         self.counter = 0
         self.commit = None
+        self.sample_count = 0
         self.read_data = None
-        self.done = 0
-        self.done_resp = OKAY
-        self.done_word = ZERO_WORD
 
     def _event(self, name, *detail):
         self.events.append((self.cycle, name) + detail)
@@ -266,13 +276,34 @@ class NlcModel:
             if self.op is not None:
                 self._event("aborted", self.op.kind, self.op.index)
             self._reset_top()
+
+            # A completion that the register block has not taken yet survives
+            # the core reset, so the operation is answered with its own result.
+            if axi_reset_seen or axi_old["req"] != 1:
+                self.done = 0
         else:
             word = pipe[1]
             if word is not None:
                 self._window(word, axi_new)
 
-        # stage 11 samples CTRL.ADAPT
-        word = pipe[11]
+        # sampled words, marked at stage 12 by a counter that only a core
+        # reset clears
+        word = pipe[12]
+        if top_reset:
+            self.sample_count = 0
+        else:
+            if word is not None:
+                word.sampled = self.sample_count == 0
+            self.sample_count = (self.sample_count + 1) % SAMPLE_SPACING
+
+        # stage 16 takes the error of a sampled word whose neighbours
+        # arrived in the cycles next to it
+        word = pipe[16]
+        if word is not None and word.sampled and pipe[15] is not None and pipe[17] is not None:
+            word.deltas = self._error_deltas(pipe[17], word, pipe[15])
+
+        # stage 25 samples CTRL.ADAPT
+        word = pipe[25]
         if word is not None:
             word.adapt = (axi_new["ctrl"] >> 1) & 1
 
@@ -292,14 +323,14 @@ class NlcModel:
             else:
                 self.counter = (self.counter + 1) & EPOCH_LAST
 
-        # tile accumulators, stage 13
+        # tile accumulators, stage 27
         if tile_reset:
             self.acc = [0] * MAX_TERMS
             self.acc_known = True
         else:
-            word = pipe[13]
-            if word is not None and word.adapt:
-                if word.unknown:
+            word = pipe[LAST_STAGE]
+            if word is not None and word.adapt and word.deltas is not None:
+                if word.deltas == "unknown":
                     self.acc_known = False
                 else:
                     acc = self.acc
@@ -384,7 +415,7 @@ class NlcModel:
     @staticmethod
     def _pack(hist, base, active, word=None):
         out = 0
-        deltas = [0] * len(active)
+        phase_bases = []
         for p in range(PHASES):
             n = base + p
             x = hist[n]
@@ -413,17 +444,35 @@ class NlcModel:
             elif y < -8192:
                 y = -8192
             out |= (y & 0x3FFF) << (14 * p)
-            if active:
-                if y >= 0:
-                    for i, b in enumerate(bases):
-                        deltas[i] += b
-                else:
-                    for i, b in enumerate(bases):
-                        deltas[i] -= b
+            phase_bases.append(tuple(bases))
         if word is not None:
             word.terms = tuple(item[0] for item in active)
-            word.deltas = deltas
+            word.bases = tuple(phase_bases)
         return out
+
+    # sign of the tenth difference of the output around each phase of word,
+    # modulo 2^16, times the phase's bases
+    @staticmethod
+    def _error_deltas(before, word, after):
+        if not word.terms:
+            return ()
+        if word.unknown or before.unknown or after.unknown:
+            return "unknown"
+        samples = []
+        for source, phases in ((before, range(PHASES - ERROR_REACH, PHASES)),
+                               (word, range(PHASES)),
+                               (after, range(ERROR_REACH))):
+            for p in phases:
+                samples.append(to_signed(source.out >> (14 * p), 14))
+        deltas = [0] * len(word.terms)
+        for p in range(PHASES):
+            error = sum(tap * samples[p + j] for j, tap in enumerate(ERROR_TAPS)) & 0xFFFF
+            if error == 0:
+                continue
+            sign = -1 if error & 0x8000 else 1
+            for i, b in enumerate(word.bases[p]):
+                deltas[i] += sign * b
+        return deltas
 
     # kernel controller, LMS commit and the KCMD handshake
     def _controller(self, c, axi_old, axi_reset_seen, gain_prev, boundary):
@@ -583,7 +632,7 @@ class NlcModel:
 
         # write response, KCMD completion, write execution
         if old["bvalid"]:
-            if pins["s_axi_bready"]:
+            if open_ports and pins["s_axi_bready"]:
                 new["bvalid"] = 0
                 new["aw_held"] = 0
                 new["w_held"] = 0
@@ -606,7 +655,7 @@ class NlcModel:
 
         # read data and read address channels
         if old["rvalid"]:
-            if pins["s_axi_rready"]:
+            if open_ports and pins["s_axi_rready"]:
                 new["rvalid"] = 0
                 new["ar_held"] = 0
         elif old["ar_held"]:
@@ -718,6 +767,10 @@ class NlcModel:
         word = self.pipe[LATENCY]
         axi = self.axi
         open_ports = axi["ar1"] == 1 and axi["ar2"] == 1
+
+        # the response valids close with the ready outputs
+        bvalid = int(open_ports and axi["bvalid"])
+        rvalid = int(open_ports and axi["rvalid"])
         out = {
             "chan_valid": 0 if word is None else 1,
             "chan_data": 0 if word is None else word.out,
@@ -727,13 +780,13 @@ class NlcModel:
             "peer_known": self.peer_b is not None,
             "s_axi_awready": int(open_ports and not axi["aw_held"]),
             "s_axi_wready": int(open_ports and not axi["w_held"]),
-            "s_axi_bvalid": axi["bvalid"],
-            "s_axi_bresp": axi["bresp"] if axi["bvalid"] else 0,
+            "s_axi_bvalid": bvalid,
+            "s_axi_bresp": axi["bresp"] if bvalid else 0,
             "s_axi_arready": int(open_ports and not axi["ar_held"]),
-            "s_axi_rvalid": axi["rvalid"],
-            "s_axi_rresp": axi["rresp"] if axi["rvalid"] else 0,
-            "s_axi_rdata": axi["rdata"] if axi["rvalid"] else 0,
-            "axi_known": self.axi_known and (not axi["rvalid"] or axi["rdata_known"]),
+            "s_axi_rvalid": rvalid,
+            "s_axi_rresp": axi["rresp"] if rvalid else 0,
+            "s_axi_rdata": axi["rdata"] if rvalid else 0,
+            "axi_known": self.axi_known and (not rvalid or axi["rdata_known"]),
         }
         if self.peer_b is not None:
             out["peer_out_valid"], out["peer_out_data"] = self.peer_b

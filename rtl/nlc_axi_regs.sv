@@ -176,12 +176,21 @@ module nlc_axi_regs
     assign lag_merged[ring] = merge_bytes(lag_image[ring], write_data, write_strobe);
   end
 
+  // response valids
+  // Both close with the ready outputs, one edge before the registers behind
+  // them reset, so no response is handed over after axi_rst_n is sampled low.
+  logic write_response_valid;
+  logic read_response_valid;
+
+  assign s_axi_bvalid = write_response_valid && axi_open;
+  assign s_axi_rvalid = read_response_valid && axi_open;
+
   // kernel completion
   logic kernel_complete;
   logic read_completes;
 
   assign kernel_complete = kernel_request && (core_rst_axi || kernel_done);
-  assign read_completes = kernel_request && kernel_done && !core_rst_axi && !kernel_write;
+  assign read_completes = kernel_request && kernel_done && !kernel_write;
 
   // write handshake and response
   always_ff @(posedge axi_clk) begin
@@ -193,7 +202,7 @@ module nlc_axi_regs
       write_data <= '0;
       write_strobe <= '0;
       kernel_request <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else begin
       if (s_axi_awvalid && s_axi_awready) begin
@@ -212,22 +221,22 @@ module nlc_axi_regs
         if (write_kcmd && !core_rst_axi) begin
           kernel_request <= 1'b1;
         end else begin
-          s_axi_bvalid <= 1'b1;
+          write_response_valid <= 1'b1;
           s_axi_bresp <= (write_mapped && !write_kcmd) ? RESP_OKAY : RESP_SLVERR;
         end
       end
 
       if (kernel_complete) begin
         kernel_request <= 1'b0;
-        s_axi_bvalid <= 1'b1;
-        s_axi_bresp <= (core_rst_axi || kernel_error) ? RESP_SLVERR : RESP_OKAY;
+        write_response_valid <= 1'b1;
+        s_axi_bresp <= (!kernel_done || kernel_error) ? RESP_SLVERR : RESP_OKAY;
       end
 
       if (s_axi_bvalid && s_axi_bready) begin
         write_address_held <= 1'b0;
         write_data_held <= 1'b0;
         write_busy <= 1'b0;
-        s_axi_bvalid <= 1'b0;
+        write_response_valid <= 1'b0;
       end
     end
   end
@@ -362,7 +371,7 @@ module nlc_axi_regs
     if (axi_rst) begin
       read_busy <= 1'b0;
       read_address <= '0;
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= RESP_OKAY;
     end else begin
@@ -371,8 +380,8 @@ module nlc_axi_regs
         read_address <= s_axi_araddr[AXI_ADDR_BITS-1:2];
       end
 
-      if (read_busy && !s_axi_rvalid) begin
-        s_axi_rvalid <= 1'b1;
+      if (read_busy && !read_response_valid) begin
+        read_response_valid <= 1'b1;
         if (!read_mapped || (read_status && core_rst_axi)) begin
           s_axi_rdata <= '0;
           s_axi_rresp <= RESP_SLVERR;
@@ -384,7 +393,7 @@ module nlc_axi_regs
 
       if (s_axi_rvalid && s_axi_rready) begin
         read_busy <= 1'b0;
-        s_axi_rvalid <= 1'b0;
+        read_response_valid <= 1'b0;
       end
     end
   end

@@ -2,7 +2,7 @@
 // The controller runs one store operation at a time: the load after reset, a
 // switch when the registered gain state leaves the loaded index, or an AXI
 // kernel command. A set change replaces the working copy whole at its install
-// edge and keeps the controller busy for 12 more cycles, until the LMS epoch
+// edge and keeps the controller busy for 26 more cycles, until the LMS epoch
 // restarts. An AXI command is captured whole at its start edge, and an AXI
 // reset that clears the register block later cannot change what it does.
 module nlc_kernel_ctrl
@@ -37,7 +37,7 @@ module nlc_kernel_ctrl
   // Bits 255:240 of a set are always zero, so they are not stored here.
   localparam int SET_BITS = KERNEL_ENABLE_BASE + MAX_TERMS;
   localparam int COEF_FIELD_BITS = MAX_TERMS * COEF_FULL_BITS;
-  localparam int SETTLE_CYCLES = 12;
+  localparam int SETTLE_CYCLES = 26;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -53,7 +53,7 @@ module nlc_kernel_ctrl
   } state_t;
 
   state_t state;
-  logic [3:0] settle_count;
+  logic [4:0] settle_count;
   logic loaded;
   logic [KERNEL_INDEX_BITS-1:0] loaded_index;
   logic [KERNEL_INDEX_BITS-1:0] target_index;
@@ -153,7 +153,7 @@ module nlc_kernel_ctrl
         LOAD_INSTALL,
         SWITCH_INSTALL: begin
           state <= SETTLE;
-          settle_count <= 4'(SETTLE_CYCLES - 1);
+          settle_count <= 5'(SETTLE_CYCLES - 1);
           loaded <= 1'b1;
           loaded_index <= target_index;
         end
@@ -169,7 +169,7 @@ module nlc_kernel_ctrl
         COMMAND_WRITE: begin
           if (write_to_loaded) begin
             state <= SETTLE;
-            settle_count <= 4'(SETTLE_CYCLES - 1);
+            settle_count <= 5'(SETTLE_CYCLES - 1);
           end else begin
             state <= IDLE;
           end
@@ -180,7 +180,7 @@ module nlc_kernel_ctrl
             state <= IDLE;
             set_change_busy <= 1'b0;
           end else begin
-            settle_count <= settle_count - 4'd1;
+            settle_count <= settle_count - 5'd1;
           end
         end
 
@@ -248,11 +248,13 @@ module nlc_kernel_ctrl
     end
   end
 
+  // A core reset keeps a completion that the register block has not taken
+  // yet, so an operation that finished before the reset gets its own answer.
   always_ff @(posedge core_clk) begin
-    if (core_rst || axi_rst_core) begin
+    if (axi_rst_core) begin
       kernel_done <= 1'b0;
       kernel_error <= 1'b0;
-    end else if (completion && (start_command || !aborted)) begin
+    end else if (!core_rst && completion && (start_command || !aborted)) begin
       kernel_done <= 1'b1;
       kernel_error <= start_command && command_refused;
     end else if (!kernel_request) begin

@@ -21,12 +21,14 @@ module nlc_lms
   output logic                                 lms_commit,
   output logic [MAX_TERMS*COEF_FULL_BITS-1:0]  lms_coef,
   output logic                                 lms_epoch,
+  output logic                                 lms_sample,
   output logic                                 lms_adapt,
   output logic [2:0]                           lms_term,
   input  logic [NUM_TILES*ACC_BITS-1:0]        lms_snapshot
 );
 
   localparam int EPOCH_BITS = 10;
+  localparam int SAMPLE_SPACING = 16;
   localparam int HALF_SUM_BITS = ACC_BITS + 2;
   localparam int SUM_BITS = ACC_BITS + 3;
 
@@ -87,13 +89,29 @@ module nlc_lms
 
   assign lms_commit = lms_pending && (readout_step == 4'(COMMIT_STEP));
 
+  // sample counter
+  // One word in sixteen is sampled for the accumulators, so that one error
+  // filter serves all eight phases. The counter runs through restarts, which
+  // keeps the sampled words exactly 16 cycles apart.
+  logic [$clog2(SAMPLE_SPACING)-1:0] sample_count;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      sample_count <= '0;
+    end else begin
+      sample_count <= sample_count + 1'b1;
+    end
+  end
+
   // tile controls
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       lms_epoch <= 1'b0;
+      lms_sample <= 1'b0;
       lms_adapt <= 1'b0;
     end else begin
       lms_epoch <= lms_boundary || restart;
+      lms_sample <= sample_count == '0;
       lms_adapt <= ctrl_adapt;
     end
   end

@@ -6,13 +6,15 @@ module nlc_output
   input  logic                               core_rst,
   input  logic [NUM_TILES-1:0][OUT_BITS-1:0] tile_data,
   input  logic [NUM_TILES-1:0]               tile_valid,
+  output logic [NUM_TILES-1:0][OUT_BITS-1:0] collect_data,
+  output logic [NUM_TILES-1:0]               collect_valid,
+  output logic [NUM_TILES-1:0][OUT_BITS-1:0] transport_data,
+  output logic                               transport_valid,
   output logic [NUM_TILES-1:0][OUT_BITS-1:0] chan_data,
   output logic                               chan_valid
 );
 
   // stage 14 collect
-  logic [NUM_TILES-1:0][OUT_BITS-1:0] collect_data;
-  logic [NUM_TILES-1:0]               collect_valid;
 
   always_ff @(posedge core_clk) begin
     collect_data <= tile_data;
@@ -27,8 +29,6 @@ module nlc_output
   end
 
   // stage 15 transport
-  logic [NUM_TILES-1:0][OUT_BITS-1:0] transport_data;
-  logic                               transport_valid;
 
   always_ff @(posedge core_clk) begin
     transport_data <= collect_data;

@@ -34,8 +34,9 @@ module nlc_reset (
     axi_rst <= !axi_rst_pin;
   end
 
-  // The ready outputs close one edge before the register block resets. No
-  // transfer is then taken at the edge after axi_rst_n is sampled low.
+  // The ready and response valid outputs close one edge before the register
+  // block resets. No transfer is then taken at the edge after axi_rst_n is
+  // sampled low.
   assign axi_open = axi_rst_pin && !axi_rst;
 
   // crossings, timed as one core_clk cycle

@@ -1,9 +1,10 @@
 // Correction tile for one output phase.
 // Each word from the top selects its factors at stage 4, forms the basis
 // products, coefficient products and adder tree of every term, and leaves as
-// the saturated difference at stage 13. The same stage also feeds the LMS
-// accumulators, which the top copies and clears at each epoch and reads back
-// one term per cycle.
+// the saturated difference at stage 13. The basis of every sixteenth word is
+// held until the top returns the sign of its error, and then goes into the
+// LMS accumulators, which the top copies and clears at each epoch and reads
+// back one term per cycle.
 module nlc_tile
   import nlc_pkg::*;
 (
@@ -16,6 +17,8 @@ module nlc_tile
   input  logic [NUM_TERMS*FACTORS*SELECT_BITS-1:0] cfg_select,
   input  logic [NUM_TERMS-1:0]                    cfg_order,
   input  logic                                    lms_epoch,
+  input  logic                                    lms_sample,
+  input  logic [1:0]                              lms_error,
   input  logic                                    lms_adapt,
   input  logic [2:0]                              lms_term,
   output logic [ACC_BITS-1:0]                     lms_snapshot,
@@ -36,6 +39,8 @@ module nlc_tile
   logic [NUM_TERMS-1:0]                    pin_order;
   logic [NUM_TERMS*COEF_BITS-1:0]          pin_coefficient;
   logic                                    pin_epoch;
+  logic                                    pin_sample;
+  logic [1:0]                              pin_error;
   logic                                    pin_adapt;
   logic [2:0]                              pin_term;
 
@@ -45,6 +50,8 @@ module nlc_tile
     pin_order <= cfg_order;
     pin_coefficient <= coef_data;
     pin_epoch <= lms_epoch;
+    pin_sample <= lms_sample;
+    pin_error <= lms_error;
     pin_adapt <= lms_adapt;
     pin_term <= lms_term;
   end
@@ -90,6 +97,8 @@ module nlc_tile
   logic signed [SAMPLE_BITS-1:0]  basis [NUM_TERMS];
   logic [NUM_TERMS-1:0]           basis_enable;
   logic signed [ACC_BITS-1:0]     accumulator [NUM_TERMS];
+  logic signed [SAMPLE_BITS-1:0]  held_basis [NUM_TERMS];
+  logic [NUM_TERMS-1:0]           held_enable;
 
   for (genvar k = 0; k < NUM_TERMS; k++) begin : terms
     nlc_tile_term u_term (
@@ -113,12 +122,31 @@ module nlc_tile
       .scan_en(scan_en),
       .epoch(pin_epoch),
       .adapt(pin_adapt),
-      .valid(out_valid),
-      .enable(basis_enable[k]),
-      .negative(out_data[OUT_BITS-1]),
-      .basis(basis[k]),
+      .valid(pin_error[0]),
+      .enable(held_enable[k]),
+      .negative(pin_error[1]),
+      .basis(held_basis[k]),
       .accumulator(accumulator[k])
     );
+  end
+
+  // sampled word
+  // The basis of a sampled word waits here for its error sign, which comes
+  // back from the top 14 cycles later.
+  logic sample_clock;
+
+  nlc_clock_gate u_sample_gate (
+    .clock(core_clk),
+    .enable(pin_sample),
+    .test_enable(scan_en),
+    .gated_clock(sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    for (int k = 0; k < NUM_TERMS; k++) begin
+      held_basis[k] <= basis[k];
+    end
+    held_enable <= basis_enable;
   end
 
   // adder tree

@@ -4,7 +4,8 @@
 // sources. The eight tiles return one corrected phase each at stage 13, and
 // three top registers bring the word to chan_data 16 cycles after it arrived.
 // The kernel controller, the LMS unit and the AXI registers set the
-// coefficients, lags, enables and factor selects that each word uses.
+// coefficients, lags, enables and factor selects that each word uses, and the
+// LMS error unit returns to the tiles the error sign of every sixteenth word.
 module nlc_top
   import nlc_pkg::*;
 (
@@ -170,6 +171,7 @@ module nlc_top
 
   // LMS update
   logic                                lms_epoch;
+  logic                                lms_sample;
   logic                                lms_adapt;
   logic [2:0]                          lms_term;
   logic [NUM_TILES-1:0][ACC_BITS-1:0]  tile_snapshot;
@@ -188,6 +190,7 @@ module nlc_top
     .lms_commit      (lms_commit),
     .lms_coef        (lms_coef),
     .lms_epoch       (lms_epoch),
+    .lms_sample      (lms_sample),
     .lms_adapt       (lms_adapt),
     .lms_term        (lms_term),
     .lms_snapshot    (tile_snapshot)
@@ -302,6 +305,7 @@ module nlc_top
   // tiles
   logic [NUM_TILES-1:0][OUT_BITS-1:0] tile_data;
   logic [NUM_TILES-1:0]               tile_valid;
+  logic [NUM_TILES-1:0][1:0]          lms_error;
 
   nlc_tile u_tile0 (
     .core_clk     (core_clk),
@@ -313,6 +317,8 @@ module nlc_top
     .cfg_select   (tile_select),
     .cfg_order    (tile_order),
     .lms_epoch    (lms_epoch),
+    .lms_sample   (lms_sample),
+    .lms_error    (lms_error[0]),
     .lms_adapt    (lms_adapt),
     .lms_term     (lms_term),
     .lms_snapshot (tile_snapshot[0]),
@@ -333,6 +339,8 @@ module nlc_top
     .cfg_select   (tile_select),
     .cfg_order    (tile_order),
     .lms_epoch    (lms_epoch),
+    .lms_sample   (lms_sample),
+    .lms_error    (lms_error[1]),
     .lms_adapt    (lms_adapt),
     .lms_term     (lms_term),
     .lms_snapshot (tile_snapshot[1]),
@@ -353,6 +361,8 @@ module nlc_top
     .cfg_select   (tile_select),
     .cfg_order    (tile_order),
     .lms_epoch    (lms_epoch),
+    .lms_sample   (lms_sample),
+    .lms_error    (lms_error[2]),
     .lms_adapt    (lms_adapt),
     .lms_term     (lms_term),
     .lms_snapshot (tile_snapshot[2]),
@@ -373,6 +383,8 @@ module nlc_top
     .cfg_select   (tile_select),
     .cfg_order    (tile_order),
     .lms_epoch    (lms_epoch),
+    .lms_sample   (lms_sample),
+    .lms_error    (lms_error[3]),
     .lms_adapt    (lms_adapt),
     .lms_term     (lms_term),
     .lms_snapshot (tile_snapshot[3]),
@@ -393,6 +405,8 @@ module nlc_top
     .cfg_select   (tile_select),
     .cfg_order    (tile_order),
     .lms_epoch    (lms_epoch),
+    .lms_sample   (lms_sample),
+    .lms_error    (lms_error[4]),
     .lms_adapt    (lms_adapt),
     .lms_term     (lms_term),
     .lms_snapshot (tile_snapshot[4]),
@@ -413,6 +427,8 @@ module nlc_top
     .cfg_select   (tile_select),
     .cfg_order    (tile_order),
     .lms_epoch    (lms_epoch),
+    .lms_sample   (lms_sample),
+    .lms_error    (lms_error[5]),
     .lms_adapt    (lms_adapt),
     .lms_term     (lms_term),
     .lms_snapshot (tile_snapshot[5]),
@@ -433,6 +449,8 @@ module nlc_top
     .cfg_select   (tile_select),
     .cfg_order    (tile_order),
     .lms_epoch    (lms_epoch),
+    .lms_sample   (lms_sample),
+    .lms_error    (lms_error[6]),
     .lms_adapt    (lms_adapt),
     .lms_term     (lms_term),
     .lms_snapshot (tile_snapshot[6]),
@@ -453,6 +471,8 @@ module nlc_top
     .cfg_select   (tile_select),
     .cfg_order    (tile_order),
     .lms_epoch    (lms_epoch),
+    .lms_sample   (lms_sample),
+    .lms_error    (lms_error[7]),
     .lms_adapt    (lms_adapt),
     .lms_term     (lms_term),
     .lms_snapshot (tile_snapshot[7]),
@@ -467,13 +487,34 @@ module nlc_top
   assign scan_out[TOP_SCAN_CHAINS-1:NUM_TILES*TILE_SCAN_CHAINS] = '0;
 
   // output registers
+  logic [NUM_TILES-1:0][OUT_BITS-1:0] collect_data;
+  logic [NUM_TILES-1:0]               collect_valid;
+  logic [NUM_TILES-1:0][OUT_BITS-1:0] transport_data;
+  logic                               transport_valid;
+
   nlc_output u_output (
-    .core_clk   (core_clk),
-    .core_rst   (core_rst),
-    .tile_data  (tile_data),
-    .tile_valid (tile_valid),
-    .chan_data  (chan_data),
-    .chan_valid (chan_valid)
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .tile_data       (tile_data),
+    .tile_valid      (tile_valid),
+    .collect_data    (collect_data),
+    .collect_valid   (collect_valid),
+    .transport_data  (transport_data),
+    .transport_valid (transport_valid),
+    .chan_data       (chan_data),
+    .chan_valid      (chan_valid)
+  );
+
+  // LMS error
+  nlc_lms_error u_lms_error (
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .lms_sample      (lms_sample),
+    .collect_data    (collect_data),
+    .collect_valid   (collect_valid),
+    .transport_data  (transport_data),
+    .transport_valid (transport_valid),
+    .lms_error       (lms_error)
   );
 
   // pass-through stages A and B

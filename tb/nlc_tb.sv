@@ -5,7 +5,7 @@ module nlc_tb;
 
   import nlc_pkg::*;
 
-  localparam int MAX_CYCLES = 65536;
+  localparam int MAX_CYCLES = 131072;
   localparam int VECTOR_BITS = 560;
   localparam int LATENCY = 16;
   localparam int PRINT_LIMIT = 20;
@@ -269,9 +269,12 @@ module nlc_tb;
 
   // The register block is in reset at axi_clk edge c when axi_rst_n was
   // sampled low two axi_clk edges earlier, and may drop a response then.
+  // Its response valids already close at the edge that samples axi_rst_n
+  // low, together with the ready outputs.
   task automatic track_handshake(input int cycle, input vector_t line);
     vector_t earlier;
     bit in_reset;
+    bit closing;
 
     if (cycle % 2 != phase)
       return;
@@ -284,7 +287,9 @@ module nlc_tb;
         axi_reset_seen = 1'b1;
     end
 
-    if (axi_reset_seen && !in_reset) begin
+    closing = !line.stimulus.axi_rst_n;
+
+    if (axi_reset_seen && !in_reset && !closing) begin
       if (last_bvalid === 1'b1 && !line.stimulus.s_axi_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== last_bresp)) begin
         handshake_errors++;
         report("HANDSHAKE", $sformatf("cycle %0d write response changed before bready", cycle));

@@ -66,7 +66,7 @@ set west_ports [concat [bus_ports feed_data] [bus_ports feed_valid]]
 set centre_ports {core_clk core_rst_n}
 set east_ports {}
 foreach bus {
-  coef_data coef_enable cfg_select cfg_order lms_epoch lms_adapt lms_term lms_snapshot
+  coef_data coef_enable cfg_select cfg_order lms_epoch lms_sample lms_error lms_adapt lms_term lms_snapshot
   out_data out_valid scan_en scan_in scan_out
 } {
   lappend east_ports {*}[bus_ports $bus]

@@ -25,8 +25,8 @@ proc register_loads::location {object} {
 
 # broadcast registers
 # A register counts when its loads reach one of these pins on every tile:
-# the coefficients, the term enables, valid and the three LMS controls.
-set broadcast_pins {coef_data* coef_enable* feed_valid lms_epoch lms_adapt lms_term*}
+# the coefficients, the term enables, valid and the four LMS controls.
+set broadcast_pins {coef_data* coef_enable* feed_valid lms_epoch lms_sample lms_adapt lms_term*}
 set tile_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "nlc_tile"} {

@@ -71,18 +71,25 @@ close $package
 
 set clone_flop_area [cell_area SDFHx1_ASAP7_75t_L]
 
-# tile outline at 60%, with the 500 clone flops budgeted for it
+# The outline was sized at RTL freeze from that synthesis: 5,554 um2 of tile
+# at 60% with 500 clone flops, and 5,540 um2 of top placeable area at 52%
+# with the clones of the broadcast registers. It stays fixed, so later
+# netlists are only measured against it.
+set frozen_tile_area 5554.0
+set frozen_top_placeable 5540.0
+
+# tile netlist and its 500 clone flops
 lassign [netlist_area $tile_netlist] tile_cells tile_flops tile_cell_area
 set tile_clones 500
-set tile_area [expr {($tile_cell_area + $tile_clones * $clone_flop_area) / 0.60}]
+set tile_area $frozen_tile_area
 
 # The top's broadcast registers (coefficients, term enables, valid and the
-# three LMS controls) get one copy for each of the four tile columns.
+# four LMS controls) get one copy for each of the four tile columns.
 lassign [netlist_area $top_netlist] top_cells top_flops top_cell_area
-set broadcast_bits [expr {$num_terms * 17 + 6}]
+set broadcast_bits [expr {$num_terms * 17 + 7}]
 set top_clones [expr {3 * $broadcast_bits}]
 set top_placed_area [expr {$top_cell_area + $top_clones * $clone_flop_area}]
-set top_placeable [expr {$top_placed_area / 0.52}]
+set top_placeable $frozen_top_placeable
 
 # The core stops one row short of the north and south edges, so the rails and
 # their vias stay inside the die.
@@ -296,13 +303,13 @@ set report [list]
 lappend report "Boylebrook-NLC outline"
 lappend report [format "tile netlist      %6d cells, %5d flops, %8.1f um2 as scan flops" $tile_cells $tile_flops $tile_cell_area]
 lappend report [format "tile clones       %6d flops, %8.1f um2" $tile_clones [expr {$tile_clones * $clone_flop_area}]]
-lappend report [format "tile outline      %8.1f um2 at 60%%, %.3f x %.3f um (%.1f um2, %.1f%%)" \
+lappend report [format "tile outline      %8.1f um2 at 60%% at RTL freeze, %.3f x %.3f um (%.1f um2, now %.1f%%)" \
   $tile_area $tile_width $tile_height [expr {$tile_width * $tile_height}] \
   [expr {100 * ($tile_cell_area + $tile_clones * $clone_flop_area) / ($tile_width * $tile_height)}]]
 lappend report [format "top netlist       %6d cells, %5d flops, %8.1f um2 as scan flops" $top_cells $top_flops $top_cell_area]
 lappend report [format "top clones        %6d flops (%d broadcast bits, 3 more copies each), %.1f um2" \
   $top_clones $broadcast_bits [expr {$top_clones * $clone_flop_area}]]
-lappend report [format "top placeable     %8.1f um2 needed at 52%%, %.1f um2 given (%.1f%%)" \
+lappend report [format "top placeable     %8.1f um2 at 52%% at RTL freeze, %.1f um2 given (now %.1f%%)" \
   $top_placeable $placeable [expr {100 * $top_placed_area / $placeable}]]
 lappend report [format "  head            %8.1f um2 (%.3f x %.3f um less the macro keep-outs)" $head_placeable $head_width $height]
 lappend report [format "  spine           %8.1f um2 (%.3f x %.3f um)" $spine_placeable [expr {$width - $head_width}] $spine]

@@ -21,7 +21,7 @@ set interfaces [list \
   [list feed        {feed_*}                south {0 1} [expr {240 + 1}]] \
   [list coef        {coef_*}                south {0 1} [expr {$num_terms * (16 + 1)}]] \
   [list cfg         {cfg_*}                 south {0 1} [expr {$num_terms * (15 + 1)}]] \
-  [list lms         {lms_*}                 south {0 1} [expr {1 + 1 + 3 + 24}]] \
+  [list lms         {lms_*}                 south {0 1} [expr {1 + 1 + 2 + 1 + 3 + 24}]] \
   [list out         {out_*}                 south {0 1} [expr {14 + 1}]] \
   [list scan        {scan_*}                south {0 1} [expr {1 + 2 * $tile_chains}]] \
   [list clock_reset {core_clk core_rst_n}   south {0 1} 2] \

@@ -9,7 +9,7 @@ set block_chain_count [expr {$tiles * $tile_chains}]
 set chains [expr {$block_chain_count + $core_chains + $axi_chains}]
 
 # utilization over the top's own rows
-# The broadcast registers (coefficients, term enables, valid and three LMS
+# The broadcast registers (coefficients, term enables, valid and four LMS
 # controls) get a copy for each further tile column after placement, and the
 # floorplan is judged with those clones counted. As in the tile, buffers may
 # add a fifth to the cell area after that, so the ceiling is 62.4%. The spine
@@ -18,7 +18,7 @@ set chains [expr {$block_chain_count + $core_chains + $axi_chains}]
 set utilization_start 0.52
 set utilization_tolerance 0.02
 set utilization_ceiling [expr {1.2 * $utilization_start}]
-set utilization_reserve [list SDFHx1_ASAP7_75t_L [expr {3 * ($num_terms * 17 + 6)}]]
+set utilization_reserve [list SDFHx1_ASAP7_75t_L [expr {3 * ($num_terms * 17 + 7)}]]
 
 # keep-outs
 set halo_minimum_um 1.0

@@ -25,12 +25,12 @@ group 10 {/stage10_} {u_term/product\[} {/enable\[10\]} {^valid\[10\]} {^sample\
 group 11 {/stage11_} {/enable\[11\]} {^valid\[11\]} {^sample\[0\]\[(8[4-9]|9[0-5])\]}
 group 12 {/stage12_} {^u_adder/sum\[} {/enable\[12\]} {^valid\[12\]} {^sample\[0\]\[(9[6-9]|10[0-7])\]}
 
-# subtract, round and saturate, and the basis that meets sign(y) there
+# subtract, round and saturate, and the end of the basis delay
 group 13 {^out_data\[} {^out_valid} {/basis_delayed\[} {/enable\[13\]}
 
 # Pin registers of the configuration, the coefficients, the LMS controls and
 # the reset. The coefficient pin registers feed stage 9.
 group pins {^rst\$} {^pin_}
 
-# LMS accumulators, snapshot bank and readout
-group lms {u_accumulator/accumulator\[} {^snapshot\[} {^lms_snapshot\[}
+# LMS accumulators, the sampled word's basis, snapshot bank and readout
+group lms {u_accumulator/accumulator\[} {^held_} {^snapshot\[} {^lms_snapshot\[}
