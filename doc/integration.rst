@@ -188,11 +188,11 @@ of each effect is given in *Boylebrook-NLC interface*, section Resets.
      - 470 ps
      - Clears the sample history, the valid pipeline, the accumulators, the
        epoch counter and the working copy of the kernel set, and drops every
-       word in flight. ``adc_valid`` is ignored, and AXI accesses to
-       core-side resources (``KCMD``, ``STATUS``) answer SLVERR. The kernel
-       store and the AXI registers keep their contents. After release the
-       active set is loaded again from ``gain_state``, and samples pass
-       uncorrected until it lands.
+       word in flight. ``adc_valid`` is ignored, and ``KCMD`` requests and
+       ``STATUS`` reads answer SLVERR. The kernel store and the AXI
+       registers keep their contents. After release the active set is
+       loaded again from ``gain_state``, and samples pass uncorrected until
+       it lands.
    * - ``axi_rst_n``
      - ``axi_clk``
      - 1 ``axi_clk`` cycle

@@ -42,16 +42,20 @@ run before it (`runs/2026-12-27-top-slew-stage.rst`).
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, goals pass at both levels | same | outline, fixed at RTL freeze (`054e06b`) |
 | Tile utilization | 60% | 65.6% final (ceiling 72%) | same tile | `make check-utilization` |
 | Top utilization of placeable area | 52% | 61.9% final (ceiling 62.4%) | 61.9% | `make check-utilization` |
-| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS) | top +16.4 ps, flat +16.4 ps | whole `signoff run` at each level; `make flat-timing` |
-| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS) | top +5.9 ps, flat +5.9 ps | whole `signoff run` at each level; `make flat-timing` |
-| Port skew of core_clk | 47.05 ps | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF | 36.2 ps at SS | sign-off clocks |
+| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS)[^sram] | top +16.4 ps, flat +16.4 ps[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS)[^sram] | top +5.9 ps, flat +5.9 ps[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Port skew of core_clk | 47.05 ps | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF[^sram] | 36.2 ps at SS[^sram] | sign-off clocks |
 | Slew | 320 ps | top's pins: none over at any corner (worst 318.8 ps at SS); inside the tiles 1,308 pins at SS, worst 942.8 ps (`make flat-slew`) | 1 pin at SS, 321.8 ps; 1,312 in the tiles | sign-off electrical; `make flat-slew` |
 | Data path register loads, tile | at most 16 | 16 | 16 | `make check-loads` on the final tile |
 | SLVT share | at most 28% a level | 0% at both levels | 0% | `make check-vt` on the final databases |
-| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW) | same | whole `signoff run` at each level |
+| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW)[^sram] | same[^sram] | whole `signoff run` at each level |
 | Router violations | none | 0 at both levels | 0 | flow reports, sign-off routing |
 | DRC and LVS | pass | pass at both levels (the top's DRC on 126 of 630 windows; three more draws passed too, 227 windows in all) | pass | sign-off drc, lvs |
 | Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | same | floorplan check, `make scan-shift` |
+
+[^sram]: Estimate for the top. The top's timing, flat runs included, is
+    analysed with the SRAMs' typical-only views and a 10% derate, and its IR
+    drop and power analyses rest on the same SRAM models.
 
 ## Status
 
