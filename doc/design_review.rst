@@ -8,7 +8,10 @@ design's own hazards. Each fault below has a failing case that shows it. The
 fix is in the specification (*Boylebrook-NLC interface* and *Boylebrook-NLC
 design plan*), and the last column names the bench run (``test=NAME`` in
 ``design.json``) or the script that covers it. R13 to R17 came from a second
-reading of the plan and the requirements.
+reading of the plan and the requirements, and R18 to R30 from a review of the
+LMS error (*Boylebrook-NLC design plan*, section LMS error), which replaced
+the correlation with the sign of the whole output. R11 dates from that
+earlier design, in which sign(y) fed the accumulators.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +159,104 @@ reading of the plan and the requirements.
      - A read of the loaded set returns the working copy, taken whole in one
        cycle.
      - ``test=kernel``
+   * - R18
+     - Two 0.35 tones at 0.06 and 0.11 through 0.05 s^2 + 0.05 s^3, no
+       noise. An even-order residual makes the error lopsided, the mean of
+       its sign times the mean of x^2 drives the update, and x^2 and x^3
+       climb to 0.61 and 0.23 by epoch 400.
+     - high
+     - Uniform dither of -512 to 511 from a 16-bit LFSR ahead of the sign.
+       The same case then ends at 0.046 and 0.044.
+     - analysis only, since 400 epochs are beyond the bench
+       (``runs/2026-12-27-lms-error.rst``); ``test=adapt`` runs the design
+       with the dither
+   * - R19
+     - The second case of the interface passes or fails with the tones'
+       phases, which were not given, and its coefficients do not settle at
+       0.05, because the bases are powers of the distorted input.
+     - medium
+     - The interface gives the phases, the rounding and where the update
+       settles (about 0.043 and 0.050), within the 0.0125 tolerance.
+     - ``test=adapt``
+   * - R20
+     - A wanted signal below f = 1/8, as the conditions asked, puts its
+       second-order products below 1/4, where the filter passes little.
+       With tones at 0.09 and 0.11, x^2 lies between 0.041 and 0.058 after
+       200 epochs over six pairs of phases.
+     - medium
+     - The interface states the conditions for odd- and even-order terms
+       apart.
+     - analysis (``runs/2026-12-27-lms-error.rst``)
+   * - R21
+     - Noise of 32 LSB moves the x^3 coefficient of the second case from
+       0.050 to 0.070 after 200 epochs, against "noise does not bias it".
+     - medium
+     - The interface says that noise can move the settling point where the
+       terms cannot cancel the distortion.
+     - analysis (``runs/2026-12-27-lms-error.rst``)
+   * - R22
+     - The plan's register chain (sign register at stage 26, tile pin
+       register at 27) seemed to put the add at stage 28, one edge after the
+       interface's.
+     - medium
+     - The plan names the tile pin register's edge as the one the interface
+       counts, with the accumulator register one edge later.
+     - ``test=adapt`` (cycle by cycle against the model)
+   * - R23
+     - The data path table sampled ``CTRL.ADAPT`` at stage 11, the LMS
+       section at stage 25.
+     - medium
+     - The table gives stage 25 for sampled words.
+     - ``test=adapt``, ``test=gating``
+   * - R24
+     - With one word in 16 an accumulator reaches at most 131,008 and the
+       sum 1,048,064, far below the 24 and 27 bits that the plan derived.
+     - medium
+     - The plan gives the new bounds. The widths stay, since the tile is
+       not short of area.
+     - text only
+   * - R25
+     - The requirements give no band for the wanted signal. Two clean tones
+       at 0.18 and 0.21 walk x^3 and x[n-2]^3 apart to +0.060 and -0.057 by
+       epoch 400.
+     - medium
+     - The integration notes make a wanted signal below f = 1/8 a
+       condition for setting ``CTRL.ADAPT``. The band is not confirmed by
+       the requirements and stays open.
+     - analysis (``runs/2026-12-27-lms-error.rst``)
+   * - R26
+     - ``adc_valid`` high every other cycle never brings a sampled word
+       with both neighbours, so the coefficients freeze with ADAPT set.
+     - low
+     - The interface and the integration notes state it.
+     - text only
+   * - R27
+     - The first word of a new set has old-set outputs in its error window,
+       and with 26 cycles of settling its contribution lands in the new
+       epoch once in 16 set changes.
+     - low
+     - Settling of 27 cycles, so that contribution lands at the restart
+       edge and is cleared.
+     - ``test=adapt``, ``test=kernel``
+   * - R28
+     - A boundary was suppressed while a set change is in progress, and an
+       operation started only when no boundary happens, which reads both
+       ways when both could happen at one edge.
+     - low
+     - The interface says that no operation starts at an edge where the
+       counter held 1023, and that the boundary is suppressed only by a set
+       change that started before it.
+     - ``test=kernel``
+   * - R29
+     - The plan did not list the tile's new ports, when the sign line is
+       zero, or where the error unit sits.
+     - low
+     - The plan's LMS error section gives them.
+     - text only
+   * - R30
+     - The basis delay from stage 11 to 13 served only the old sign(y) at
+       stage 13.
+     - low
+     - The hold register takes the basis at stage 12, and two registers a
+       basis bit are gone (96 flip-flops a tile).
+     - ``test=adapt``, ``make stage-slack``

@@ -207,6 +207,20 @@ Each registered reset also clears the other domain's half of every handshake
 between the domains, so either reset can come alone at any time. Neither
 reset touches the pass-through bus.
 
+Adaptation
+----------
+
+Set ``CTRL.ADAPT`` only for an input that meets the conditions in
+*Boylebrook-NLC interface*, section LMS adaptation. The requirements give no
+band for the wanted signal, and the error filter needs it below about
+f = 1/8 of the sample rate (1.06 GHz at 8.5 GS/s) for the odd-order terms.
+With a clean input of strong tones higher in the band, the update moves
+those coefficients away from zero and the corrector adds distortion. The
+update also needs valid words in three consecutive cycles around each
+sampled word: an ``adc_valid`` that is high only every other cycle stops
+adaptation without any sign at the ports. A set change holds the kernel
+controller for 27 cycles after the new set lands.
+
 Pass-through bus
 ----------------
 

@@ -158,7 +158,7 @@ pipeline. For a word with stage 0 at edge t0:
    * - ``TERMn`` selects and order, ``CTRL.CORRECT``
      - the register after edge t0+1
    * - ``CTRL.ADAPT``
-     - the register after edge t0+11
+     - the register after edge t0+25, for a sampled word (see LMS adaptation)
 
 The effective enable e_k of term k is 1 when the loaded set enables the term,
 a set has been loaded since reset, ``CTRL.CORRECT`` is 1, k is below
@@ -183,43 +183,66 @@ LMS adaptation
 
 The coefficients adapt by sign-error LMS. Each basis is correlated with the
 sign of an error taken from the corrected output through a high-pass filter,
-the tenth difference. The filter removes the wanted signal when that lies low
-in the band, so what reaches the error is the intermodulation that the
-correction has not yet removed, and the update stops where the coefficients
-match the distortion. For output sample n the error is
+the tenth difference. The filter removes a wanted signal that lies low in the
+band, so what reaches the error is the intermodulation that the correction
+has not yet removed. The update settles where the correction best cancels
+the distortion in the filter's band, which is close to, but not exactly at,
+the distortion's own coefficients, because the bases are powers of the
+distorted input. For output sample n the error is
 
 .. code-block:: text
 
    e[n] = 252 y[n] - 210 (y[n-1] + y[n+1]) + 120 (y[n-2] + y[n+2])
           - 45 (y[n-3] + y[n+3]) + 10 (y[n-4] + y[n+4]) - (y[n-5] + y[n+5])
 
-with y the 14-bit output samples as integers. It is formed modulo 2^16, as a
-16-bit two's complement number, and only its sign s[n] (+1, 0 or -1) is used.
-It wraps only when the true value reaches 32,768, for example with 32 LSB of
-output at f = 1/2, far outside the conditions below. The filter's
-gain at frequency f (in cycles per sample) is (2 sin(pi f))^10: 1,024 at
-f = 1/2, 32 at 1/4, 0.069 at 1/8 and 8.1e-5 at 1/16.
+with y the 14-bit output samples as integers. The filter's gain at frequency
+f (in cycles per sample) is (2 sin(pi f))^10: 1,024 at f = 1/2, 32 at 1/4,
+0.069 at 1/8 and 8.1e-5 at 1/16. The sign is taken of e[n] + d[n] modulo
+2^16, read as a 16-bit two's complement number, and is +1, 0 or -1. The
+dither d[n] keeps a skewed error from biasing the update. It is the low 10
+bits, as a two's complement number (-512 to 511), of a 16-bit LFSR that
+holds 0xACE1 after every edge at which the top core logic is in reset and
+otherwise shifts left by one at every edge, taking bit 15 xor bit 13 xor bit
+12 xor bit 10 into bit 0. The sum wraps only when e[n] reaches about 32,000,
+for example with 32 LSB of output at f = 1/2, far outside the conditions
+below.
 
 Each tile keeps one 24-bit accumulator per term, and one word in 16 feeds
 them, so that one filter serves all eight phases. The top counts
 ``core_clk`` edges modulo 16 in a counter that holds 0 after every edge at
 which the top core logic is in reset. A word with stage 0 at edge t0 is
-sampled when that counter held 0 after edge t0+11. A sampled word w counts
-when words also arrived with stage 0 at edges t0-1 and t0+1 (its neighbours
-w-1 and w+1 in the sample sequence), so that the error of all its samples
-is known. The top takes the three words' outputs at edge t0+16, and at edge
-t0+27 accumulator k of tile p adds ``s[8w+p] * b_k[8w+p]``, if e_k is 1 for
-word w and ``CTRL.ADAPT`` was 1 after edge t0+25. A core reset clears the
-accumulators and drops every contribution that has not been added.
+sampled when that counter held 0 after edge t0+9. A sampled word w counts
+only when words also arrived with stage 0 at edges t0-1 and t0+1 (its
+neighbours w-1 and w+1 in the sample sequence), so that the error of all its
+samples is known. The top takes the three words' outputs at edge t0+16.
+Phase p of word w uses the dither that the LFSR holds after edge t0+17+p.
+At edge t0+27 accumulator k of tile p adds ``s[8w+p] * b_k[8w+p]``, if e_k
+is 1 for word w and ``CTRL.ADAPT`` was 1 after edge t0+25. A core reset
+clears the accumulators and drops every contribution that has not been
+added. An input whose valid words never come in three consecutive cycles
+around a sampled word (``adc_valid`` high every other cycle, for example)
+gives no contributions, and the coefficients then stay as they are.
 
-Adaptation converges on the distortion when the wanted signal has no power
-where the filter passes, in practice below f = 1/8, and when the
-intermodulation of the enabled terms reaches above about f = 1/4. Two terms
-that are nearly equal over that band, such as x[n]^3 and x[n-1]^2 x[n] for a
-signal low in the band, share the correction, and their coefficients can
-drift together along their difference. Noise in the upper band slows the
-update but does not bias it. The testbench holds the design to two cases,
-each with a valid word every cycle:
+Adaptation converges near the distortion under three conditions:
+
+- The wanted signal must leave little in the error, because the odd-order
+  bases correlate with its leakage. Below f = 1/8 the filter passes at most
+  0.069 of it, 83 dB under its peak gain. A symmetric wanted signal has no
+  power at its own second-order products, so its leakage does not bias the
+  even-order terms.
+- The products of each enabled term must reach the filter's upper band,
+  above about f = 1/4. Third-order products reach three times the signal's
+  frequencies and second-order ones only twice, so an even-order term learns
+  slowly unless the wanted signal reaches toward f = 1/8 or above.
+- Two terms that are nearly equal over that band, such as x[n]^3 and
+  x[n-1]^2 x[n] for a signal low in the band, share the correction, and
+  their coefficients can drift together along their difference.
+
+Noise in the upper band slows the update. Where the enabled terms cannot
+cancel the distortion exactly, it can also move the point where the update
+settles. The testbench holds the design to two cases, each with a valid word
+every cycle and s[n] = 0.3 sin(2 pi f1 n + p1) + 0.3 sin(2 pi f2 n + p2), n
+counted from the first word of the case, rounded to 12 bits (ties to even):
 
 .. list-table::
    :header-rows: 1
@@ -227,22 +250,25 @@ each with a valid word every cycle:
    * - Input
      - Terms and settings
      - Requirement
-   * - two tones of 0.3 full scale at f = 0.0123 and 0.0377, rounded to 12 bits,
-       no distortion
+   * - x = s, f1 = 0.0123, f2 = 0.0377, p1 = 2.5914, p2 = 2.5618
      - x[n]^2, x[n]^3, x[n-1]^2 x[n] and x[n-2]^3 from coefficients 0,
        ``CTRL.STEP`` = 5
      - every coefficient within 0.01 of zero for 60 epochs
-   * - two tones of 0.35 full scale at f = 0.12 and 0.15, through
-       x = s + 0.05 s^2 + 0.05 s^3 and rounded to 12 bits
+   * - x = s + 0.05 s^2 + 0.05 s^3, amplitudes 0.35 in place of 0.3,
+       f1 = 0.12, f2 = 0.15, p1 = 3.1028, p2 = 3.0307
      - x[n]^2 and x[n]^3 from coefficients 0, ``CTRL.STEP`` = 0
      - both coefficients within 0.0125 of 0.05 from epoch 30 on
 
+In the second case the update settles near 0.043 for x[n]^2 and 0.050 for
+x[n]^3. The 0.15 tone lies above f = 1/8, where the filter passes 0.38 of it,
+and the x[n]^3 coefficient still settles within the tolerance.
+
 An epoch is 1,024 cycles. The top counts cycles in a 10-bit epoch counter
 that reset and restarts set to zero. A boundary happens at edge b when the
-counter held 1023 after edge b-1, unless a set change is in progress (see the
-kernel controller). Epoch k then holds the contributions added at edges in
-(b_prev, b], where b_prev is the previous boundary or restart. At
-boundary b the top reads the eight snapshots of each term, adds them to a
+counter held 1023 after edge b-1, unless a set change started before edge b
+and has not yet restarted the epoch (see the kernel controller). Epoch k
+then holds the contributions added at edges in (b_prev, b], where b_prev is
+the previous boundary or restart. At boundary b the top reads the eight snapshots of each term, adds them to a
 27-bit sum S_k, and forms
 
 .. code-block:: text
@@ -259,8 +285,8 @@ at the earliest.
 
 A restart at edge r sets the epoch counter to zero and clears the
 accumulators so that the contributions added after edge r start a new epoch.
-Restarts happen 26 cycles after each set change (below), so the new epoch
-starts with the first word that uses the new set.
+Restarts happen 27 cycles after each set change (below), so the new epoch
+starts with the first word whose error uses only outputs of the new set.
 
 Kernel controller
 -----------------
@@ -285,8 +311,9 @@ as follows.
 
 Core reset clears the working copy, the loaded flag and the loaded index.
 The controller does one operation at a time. It starts one at edge s only
-when it is idle, no LMS update is pending and no boundary happens at edge s,
-and it takes the first that applies of:
+when it is idle, no LMS update is pending and the epoch counter did not hold
+1023 after edge s-1 (so no operation starts at an edge where a boundary can
+happen), and it takes the first that applies of:
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +355,12 @@ and it takes the first that applies of:
 edge. Load, switch and a write of the loaded set are set changes. At edge i
 the new word replaces the working copy whole, the loaded flag is set and the
 loaded index takes the set's index. Words with stage 0 at edge i or later use
-the new set. The restart follows at edge i+26, and the controller is idle
-again from edge i+26, so the next operation can start at edge i+27. From
-edge s to edge i+26 no boundary happens. An AXI operation completes at s,
+the new set. The restart follows at edge i+27, and the controller is idle
+again from edge i+27, so the next operation can start at edge i+28. From
+edge s to edge i+27 no boundary happens. An AXI operation completes at s,
 s+1 or s+2 as the table gives. A write of the loaded set completes at s+1,
 when the store and the working copy are written, and keeps the controller
-busy until edge i+26 like any set change. After any other AXI operation the
+busy until edge i+27 like any set change. After any other AXI operation the
 controller is idle again from its completion edge.
 
 These rules settle every case where requests meet on the store:
@@ -341,7 +368,7 @@ These rules settle every case where requests meet on the store:
 - An LMS update pending at a gain change is finished first, so the
   write-back carries it and it never reaches another set.
 - A gain change waits for an AXI operation in progress, and an AXI request
-  waits for a gain change in progress, including its 26 settling cycles.
+  waits for a gain change in progress, including its 27 settling cycles.
   A write to the incoming set therefore lands after the switch, as a write
   of the loaded set, and is not lost.
 - A read of the loaded set returns the working copy, LMS updates included,

@@ -31,9 +31,10 @@ is rounded to the output LSB. The output LSB equals the input LSB, which
 leaves the 14-bit output two bits of headroom. With every term disabled the
 output is the sign-extended input.
 
-An accumulator adds at most 2^11 per cycle, so 1,024 cycles reach at most
-2^21 and 24 bits cannot overflow within an epoch (and only one word in 16
-adds). The sum over eight tiles needs 27 bits.
+An accumulator adds a basis of at most 2,047 for each sampled word, and an
+epoch of 1,024 cycles holds 64 sampled words, so it reaches at most 131,008
+(18 bits), and the sum over eight tiles at most 1,048,064 (21 bits). The
+accumulators keep 24 bits and the sum 27, which leaves room to spare.
 
 As an example, take one term x[n] * x[n-3] with a coefficient of -0.05,
 held as -419,430 in Q1.23, and the samples 0.5 and 0.25. The basis is 0.125
@@ -52,26 +53,43 @@ product averages to zero. So the error is the output's tenth difference,
 whose gain (2 sin(pi f))^10 is 1,024 at half the sample rate and 83 dB below
 that at f = 1/8. A wanted signal below f = 1/8 leaves almost nothing in it,
 while the products of the second- and third-order terms, which reach two and
-three times the signal's frequencies, pass. The update's fixed point is then
-where the correction cancels the distortion in that band. The interface
-gives the exact filter, the input conditions and the two cases that the
-testbench checks.
+three times the signal's frequencies, pass. The update then settles where
+the correction best cancels the distortion in that band. The interface gives
+the exact filter, the input conditions and the two cases that the testbench
+checks.
+
+A sign taken of a skewed error drifts. When an even-order residual makes
+the error's distribution lopsided, the mean of its sign is not zero, and
+that mean times the mean of x^2 pushes the coefficient on. In analysis with
+two 0.35 tones at 0.06 and 0.11 and no noise, x^2 and x^3 climbed to 0.61 and
+0.23 by epoch 400 (``runs/2026-12-27-lms-error.rst``). Uniform dither of -512
+to 511 added ahead of the sign, from a 16-bit LFSR, makes the sign's mean
+follow the error's, and the same case ended at 0.046 and 0.044.
 
 The filter needs five samples on either side, from the words before and
 after. It works modulo 2^16, which wraps only for output far outside the
 conditions of adaptation and costs 50 um2 less than the 24 bits of an exact
 result. Eight filters, one a phase, would cost about 3,000 cells by our
 estimate in a top that is near its utilization ceiling, so we
-form the error for one word in 16 with one filter. At the stage 16 edge of a
-sampled word the top copies its eight outputs and the five on either side
-into an 18-sample window. The window shifts by one sample a cycle, and the
-filter takes two register stages a phase, so the eight signs are ready at
-stage 25 and reach the tiles from a register at stage 26. Each tile holds
-the sampled word's bases and term enables from stage 14, and its pin
-register for the sign feeds the accumulators at stage 27, before the next
-sampled word's bases replace them at stage 30. One word in 16 gives each
-term 512 products an epoch, so for the same speed ``CTRL.STEP`` must be 4
-smaller than a full-rate update would need.
+form the error for one word in 16 with one filter. The LMS unit marks the
+sampled word at stage 10 on a broadcast line to the tiles (``lms_sample``).
+At its stage 16 edge the error unit, which reads the output collect and
+transport registers and so sits with them, copies the word's eight outputs
+and the five on either side into an 18-sample window. The window shifts by
+one sample a cycle, and the filter takes two register stages a phase, so
+phase p's sign is ready at stage 18+p and all eight reach the tiles from a
+register at stage 26, two bits a tile (``lms_error``, nonzero and negative),
+zero in every other cycle. Each tile holds the sampled word's bases and term
+enables from stage 12. Its pin register takes the sign at stage 27, the edge
+at which the interface counts the add, and the accumulator register follows
+one edge later. That is the edge at which the next sampled word's bases
+replace the held ones, so the accumulators still read the old ones. One word in 16 gives each term 512 products an epoch, so for
+the same speed ``CTRL.STEP`` must be 4 smaller than a full-rate update would
+need.
+
+A set change now settles for 27 cycles. The first word of a new set has
+outputs of the old set in its error window, so its contribution lands at
+the restart edge and is cleared with the old epoch.
 
 Pipeline
 --------
@@ -127,8 +145,8 @@ channelizer aligned.
      - top
 
 The tile delays x[n] from stage 3 to stage 13 for the subtraction, and each
-basis from stage 8 to stage 13. A sampled word's bases wait from there in a
-hold register until its error sign comes back at stage 27.
+basis from stage 8 to stage 11. A sampled word's bases wait from stage 12 in
+a hold register until its error sign comes back at stage 27.
 Windows and rings advance only on valid words. The compute pipeline runs
 every cycle, and valid travels with the data.
 
@@ -502,6 +520,16 @@ failing test, and the outline stays as it is. The final databases may reach
 area), since repair, clock tree and hold buffers add up to a fifth to the
 cell area that the floorplan counted.
 
+The LMS error unit came after the freeze, on the same outline, because the
+error of the frozen design could not find the distortion. It takes the top's
+synthesized cell area from 2,799 to 3,215 um2 (22,963 cells, counted with
+scan flip-flops), so the top starts at 59.0% of its placeable area with the
+clones counted, and the floorplan check expects 59% (+-2). The ceiling of the
+final database stays at 62.4%, 1.2 times the 52% of the requirements, which
+leaves a tenth of the cell area for repair, clock tree and hold buffers
+where the freeze allowed a fifth. The tile lost the stage 12 and 13 basis
+registers and starts at 59.2%.
+
 .. list-table::
    :header-rows: 1
 
@@ -536,18 +564,19 @@ nearest bumps are 57 um apart, each with a 16 um pad. A pad feeds its rail's
 M9 straps under it at three points. ``make bumps`` writes these points
 (``signoff/nlc_top.bumps.toml``) from the top's power grid.
 
-The head carries most of the current. At the sign-off's power it draws
-about 143 mA on each rail: eight ring SRAMs of 15.6 mA each (10.9 mW at
-0.7 V, since the sign-off adds the 5 mW to the SRAM model's own power), the
-kernel store at 7.1 mA and 10.9 mA of logic. The top's 2.0% is 14 mV. The
+The head carries most of the current. Each ring SRAM draws its model's 5.9
+mW at the workload (8.4 mA at 0.7 V), near the 5 mW that the requirements
+take, and the sign-off adds 2 mW to the kernel store's model. Release 1.5
+was signed off with 5 mW more on each ring SRAM, which gave about 143 mA a
+rail in the head. The top's 2.0% is 14 mV. The
 nearest bump column stands 30 um east of the head's west edge, so most of
 this current runs sideways on M8 and M9, and both are sized for it.
 The south-west ring SRAMs have a VDD bump 27 um away but their nearest VSS
 bumps 55 and 66 um away, so VSS drops further than VDD on the same metal.
 Two VSS straps to each VDD strap on M8, with denser M7 over the ring SRAMs,
-would balance the rails at about 3.6% at the sign-off's power and just
-under 2.0% at 5 mW, in analysis (``runs/2026-12-27-top-ir-rail-split.rst``).
-That grid needs the top rebuilt from its floorplan and is not built.
+would balance the rails at about 3.6% at release 1.5's sign-off power and
+just under 2.0% at 5 mW, in analysis
+(``runs/2026-12-27-top-ir-rail-split.rst``). That grid is not built.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ KERNEL_SETS = 64
 MIN_RING_LAG = 16
 LATENCY = 16
 EPOCH_LAST = 1023
-SETTLE = 26
+SETTLE = 27
 COMMIT_DELAY = 16
 
 OKAY = 0
@@ -30,6 +30,12 @@ LAST_STAGE = 27
 SAMPLE_SPACING = 16
 ERROR_REACH = 5
 ERROR_TAPS = (-1, 10, -45, 120, -210, 252, -210, 120, -45, 10, -1)
+DITHER_SEED = 0xACE1
+
+
+def dither_step(state):
+    bit = ((state >> 15) ^ (state >> 13) ^ (state >> 12) ^ (state >> 10)) & 1
+    return ((state << 1) | bit) & 0xFFFF
 
 # register addresses
 ADDR_ID = 0x000
@@ -224,6 +230,7 @@ class NlcModel:
         self.counter = 0
         self.commit = None
         self.sample_count = 0
+        self.dither = DITHER_SEED
         self.read_data = None
 
     def _event(self, name, *detail):
@@ -286,21 +293,29 @@ class NlcModel:
             if word is not None:
                 self._window(word, axi_new)
 
-        # sampled words, marked at stage 12 by a counter that only a core
-        # reset clears
-        word = pipe[12]
+        # sampled words, marked at stage 10 by a counter that only a core
+        # reset clears, and the dither LFSR
+        word = pipe[10]
         if top_reset:
             self.sample_count = 0
+            self.dither = DITHER_SEED
         else:
             if word is not None:
                 word.sampled = self.sample_count == 0
             self.sample_count = (self.sample_count + 1) % SAMPLE_SPACING
+            self.dither = dither_step(self.dither)
 
         # stage 16 takes the error of a sampled word whose neighbours
-        # arrived in the cycles next to it
+        # arrived in the cycles next to it; phase p gets the dither held
+        # after edge t0+17+p
         word = pipe[16]
         if word is not None and word.sampled and pipe[15] is not None and pipe[17] is not None:
-            word.deltas = self._error_deltas(pipe[17], word, pipe[15])
+            dithers = []
+            state = self.dither
+            for _ in range(PHASES):
+                state = dither_step(state)
+                dithers.append(to_signed(state, 10))
+            word.deltas = self._error_deltas(pipe[17], word, pipe[15], dithers)
 
         # stage 25 samples CTRL.ADAPT
         word = pipe[25]
@@ -451,9 +466,9 @@ class NlcModel:
         return out
 
     # sign of the tenth difference of the output around each phase of word,
-    # modulo 2^16, times the phase's bases
+    # plus dither, modulo 2^16, times the phase's bases
     @staticmethod
-    def _error_deltas(before, word, after):
+    def _error_deltas(before, word, after, dithers):
         if not word.terms:
             return ()
         if word.unknown or before.unknown or after.unknown:
@@ -466,7 +481,8 @@ class NlcModel:
                 samples.append(to_signed(source.out >> (14 * p), 14))
         deltas = [0] * len(word.terms)
         for p in range(PHASES):
-            error = sum(tap * samples[p + j] for j, tap in enumerate(ERROR_TAPS)) & 0xFFFF
+            error = sum(tap * samples[p + j] for j, tap in enumerate(ERROR_TAPS))
+            error = (error + dithers[p]) & 0xFFFF
             if error == 0:
                 continue
             sign = -1 if error & 0x8000 else 1

@@ -2,7 +2,7 @@
 // The controller runs one store operation at a time: the load after reset, a
 // switch when the registered gain state leaves the loaded index, or an AXI
 // kernel command. A set change replaces the working copy whole at its install
-// edge and keeps the controller busy for 26 more cycles, until the LMS epoch
+// edge and keeps the controller busy for 27 more cycles, until the LMS epoch
 // restarts. An AXI command is captured whole at its start edge, and an AXI
 // reset that clears the register block later cannot change what it does.
 module nlc_kernel_ctrl
@@ -37,7 +37,7 @@ module nlc_kernel_ctrl
   // Bits 255:240 of a set are always zero, so they are not stored here.
   localparam int SET_BITS = KERNEL_ENABLE_BASE + MAX_TERMS;
   localparam int COEF_FIELD_BITS = MAX_TERMS * COEF_FULL_BITS;
-  localparam int SETTLE_CYCLES = 26;
+  localparam int SETTLE_CYCLES = 27;
 
   typedef enum logic [3:0] {
     IDLE,

@@ -92,7 +92,8 @@ module nlc_lms
   // sample counter
   // One word in sixteen is sampled for the accumulators, so that one error
   // filter serves all eight phases. The counter runs through restarts, which
-  // keeps the sampled words exactly 16 cycles apart.
+  // keeps the sampled words exactly 16 cycles apart. lms_sample marks the
+  // word at stage 10.
   logic [$clog2(SAMPLE_SPACING)-1:0] sample_count;
 
   always_ff @(posedge core_clk) begin

@@ -2,8 +2,8 @@
 // At the stage 16 edge of a sampled word we copy its eight corrected samples
 // and the five on either side into a window. The window then shifts by one
 // sample a cycle, and each cycle the tenth difference around its centre is
-// formed modulo 2^16 in two register stages. The eight signs go to the tiles
-// together at stage 26.
+// formed modulo 2^16 in two register stages, with dither added ahead of
+// its sign. The eight signs go to the tiles together at stage 26.
 module nlc_lms_error
   import nlc_pkg::*;
 (
@@ -39,14 +39,14 @@ module nlc_lms_error
     end
   end
 
-  // sample strobe, stages 13 to 15
-  logic [15:13] sample_stage;
+  // sample strobe, stages 11 to 15
+  logic [15:11] sample_stage;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       sample_stage <= '0;
     end else begin
-      sample_stage <= {sample_stage[14:13], lms_sample};
+      sample_stage <= {sample_stage[14:11], lms_sample};
     end
   end
 
@@ -109,11 +109,27 @@ module nlc_lms_error
     far_sum <= (pair[4] <<< 3) + (pair[4] <<< 1) - (pair[3] <<< 5) - (pair[3] <<< 3) - (pair[3] <<< 2) - pair[3] - pair[5];
   end
 
+  // dither
+  // A sign-error update on a skewed error drifts, because the mean of the
+  // sign times the basis's mean pushes it. Uniform dither of +-512 ahead of
+  // the sign removes that bias. The LFSR steps every cycle from its seed.
+  localparam logic [15:0] DITHER_SEED = 16'hACE1;
+
+  logic [15:0] dither_state;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      dither_state <= DITHER_SEED;
+    end else begin
+      dither_state <= {dither_state[14:0], dither_state[15] ^ dither_state[13] ^ dither_state[12] ^ dither_state[10]};
+    end
+  end
+
   // second stage and sign
   logic signed [ERROR_BITS-1:0] error;
   logic [NUM_TILES-1:0][1:0]    error_code;
 
-  assign error = near_sum + far_sum;
+  assign error = near_sum + far_sum + ERROR_BITS'($signed(dither_state[9:0]));
 
   always_ff @(posedge core_clk) begin
     error_code <= {{error[ERROR_BITS-1], |error}, error_code[NUM_TILES-1:1]};

@@ -112,7 +112,7 @@ module nlc_tile
       .coefficient(pin_coefficient[k*COEF_BITS +: COEF_BITS]),
       .product(product[k]),
       .product_enable(product_enable[k]),
-      .basis_delayed(basis[k]),
+      .basis(basis[k]),
       .basis_enable(basis_enable[k])
     );
 
@@ -131,8 +131,8 @@ module nlc_tile
   end
 
   // sampled word
-  // The basis of a sampled word waits here for its error sign, which comes
-  // back from the top 14 cycles later.
+  // The basis of a sampled word waits here from stage 12 for its error sign,
+  // which comes back from the top at stage 27.
   logic sample_clock;
 
   nlc_clock_gate u_sample_gate (

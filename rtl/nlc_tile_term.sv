@@ -16,7 +16,7 @@ module nlc_tile_term
   input  logic [COEF_BITS-1:0]                        coefficient,
   output logic signed [SAMPLE_BITS+COEF_BITS-1:0]     product,
   output logic                                        product_enable,
-  output logic signed [SAMPLE_BITS-1:0]               basis_delayed,
+  output logic signed [SAMPLE_BITS-1:0]               basis,
   output logic                                        basis_enable
 );
 
@@ -24,21 +24,21 @@ module nlc_tile_term
   localparam int HALF_BITS = COEF_BITS / 2;
 
   // enable pipeline, indexed by stage
-  logic [13:4] enable;
-  logic [13:4] gate_enable;
-  logic [13:4] stage_clock;
+  logic [11:4] enable;
+  logic [11:4] gate_enable;
+  logic [11:4] stage_clock;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
       enable <= '0;
     end else begin
-      enable <= {enable[12:4], source_enable};
+      enable <= {enable[10:4], source_enable};
     end
   end
 
-  assign gate_enable = {enable[12:4], source_enable};
+  assign gate_enable = {enable[10:4], source_enable};
 
-  for (genvar stage = 4; stage <= 13; stage++) begin : gates
+  for (genvar stage = 4; stage <= 11; stage++) begin : gates
     nlc_clock_gate u_gate (
       .clock(core_clk),
       .enable(gate_enable[stage]),
@@ -48,7 +48,7 @@ module nlc_tile_term
   end
 
   assign product_enable = enable[10];
-  assign basis_enable = enable[13];
+  assign basis_enable = enable[11];
 
   // factor selects
   logic signed [SAMPLE_BITS-1:0] source [SOURCES];
@@ -158,20 +158,9 @@ module nlc_tile_term
     stage10_basis <= stage9_basis;
   end
 
-  // basis delay to the accumulator
-  logic signed [SAMPLE_BITS-1:0] stage11_basis;
-  logic signed [SAMPLE_BITS-1:0] stage12_basis;
-
+  // basis toward the hold register of the sampled word
   always_ff @(posedge stage_clock[11]) begin
-    stage11_basis <= stage10_basis;
-  end
-
-  always_ff @(posedge stage_clock[12]) begin
-    stage12_basis <= stage11_basis;
-  end
-
-  always_ff @(posedge stage_clock[13]) begin
-    basis_delayed <= stage12_basis;
+    basis <= stage10_basis;
   end
 
 endmodule

@@ -11,13 +11,14 @@ set chains [expr {$block_chain_count + $core_chains + $axi_chains}]
 # utilization over the top's own rows
 # The broadcast registers (coefficients, term enables, valid and four LMS
 # controls) get a copy for each further tile column after placement, and the
-# floorplan is judged with those clones counted. As in the tile, buffers may
-# add a fifth to the cell area after that, so the ceiling is 62.4%. The spine
-# height follows from the start figure, so a top that grows further needs a
-# new outline.
-set utilization_start 0.52
+# floorplan is judged with those clones counted. The outline was sized at
+# RTL freeze for 52%. The LMS error unit came after the freeze on the same
+# outline and brings the start to 59% (design plan, section Outline at RTL
+# freeze). The ceiling stays 1.2 times the 52% of the requirements, as in the
+# tile, since buffers may add a fifth to the cell area.
+set utilization_start 0.59
 set utilization_tolerance 0.02
-set utilization_ceiling [expr {1.2 * $utilization_start}]
+set utilization_ceiling [expr {1.2 * 0.52}]
 set utilization_reserve [list SDFHx1_ASAP7_75t_L [expr {3 * ($num_terms * 17 + 7)}]]
 
 # keep-outs
