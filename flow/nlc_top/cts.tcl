@@ -274,7 +274,10 @@ dict for {group buffers} $region_buffers {
 # The tree builder balances the two trees only as a whole, so a tile that
 # comes out early gets buffers in front of its pin. axi_clk has a much
 # smaller tree than core_clk, and paths between them are one-cycle paths, so
-# buffers at its root bring its mean up to core_clk's.
+# buffers at its root bring its mean up to core_clk's. Each BUFx12 there adds
+# about 22 ps at SS. With the LMS error unit the core_clk mean is 391 ps
+# against axi_clk's 151 ps before the loop, which takes 11 of them, so the
+# loop may add 16.
 set insertion [dict create slow [view_insertion SS] fast [view_insertion FF]]
 set tile_pins [lsort -dictionary [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == nlc_tile"] \
   -filter "name == core_clk"] {get_full_name $pin}]]
@@ -346,8 +349,8 @@ while {$added} {
   }
   set lag [expr {[dict get $alignment core_clk slow] - [dict get $alignment axi_clk slow]}]
   if {$lag > $tolerance} {
-    if {$axi_buffers >= 10} {
-      error [format "axi_clk still %.1f ps ahead of core_clk after 10 buffers" $lag]
+    if {$axi_buffers >= 16} {
+      error [format "axi_clk still %.1f ps ahead of core_clk after 16 buffers" $lag]
     }
     set net [[$block findBTerm axi_clk] getNet]
     set root [lindex [$net getITerms] 0]
