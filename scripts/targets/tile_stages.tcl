@@ -21,12 +21,12 @@ group 8 {/stage8_} {/enable\[8\]} {^valid\[8\]} {^sample\[0\]\[(4[89]|5[0-9])\]}
 group 9 {/stage9_} {/enable\[9\]} {^valid\[9\]} {^sample\[0\]\[(6[0-9]|7[01])\]}
 group 10 {/stage10_} {u_term/product\[} {/enable\[10\]} {^valid\[10\]} {^sample\[0\]\[(7[2-9]|8[0-3])\]}
 
-# adder tree
-group 11 {/stage11_} {/enable\[11\]} {^valid\[11\]} {^sample\[0\]\[(8[4-9]|9[0-5])\]}
-group 12 {/stage12_} {^u_adder/sum\[} {/enable\[12\]} {^valid\[12\]} {^sample\[0\]\[(9[6-9]|10[0-7])\]}
+# adder tree, and the basis on its way to the hold register
+group 11 {/stage11_} {u_term/basis\[} {/enable\[11\]} {^valid\[11\]} {^sample\[0\]\[(8[4-9]|9[0-5])\]}
+group 12 {^u_adder/sum\[} {^valid\[12\]} {^sample\[0\]\[(9[6-9]|10[0-7])\]}
 
-# subtract, round and saturate, and the end of the basis delay
-group 13 {^out_data\[} {^out_valid} {/basis_delayed\[} {/enable\[13\]}
+# subtract, round and saturate
+group 13 {^out_data\[} {^out_valid}
 
 # Pin registers of the configuration, the coefficients, the LMS controls and
 # the reset. The coefficient pin registers feed stage 9.
