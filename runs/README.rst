@@ -334,6 +334,33 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 0
      - 3,456.1, 61.9% utilization
+   * - lms-error
+     - both levels, RTL: LMS error from the output's tenth difference, KCMD completion through a core reset, B and R valids closed on an AXI reset
+     - analysis and bench (``test=adapt`` new); synthesis: top 3,215 um2, tile 3,108 um2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top 3,215 (synthesis, 59.0% start)
+   * - release-16 (tile)
+     - tile of the present RTL, ``make signoff``
+     - routed (0 violations), GDS, SIGNOFF PASS
+     - +16.8 (sign-off)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 3,492.6, 65.1% utilization
+   * - release-16 (top)
+     - top of the present RTL, ``make signoff``
+     - global route (detailed route running when recorded)
+     - -47.7 (global route)
+     - -357.9
+     - +11.8
+     - 0
+     - 
+     - 69.9% utilization at global route
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -351,4 +378,5 @@ to 424 mV, and the VSS drop of the new grid's analysis to 40 mV, in
 ``top-release-run``), ``nlc_top_eco.png`` (the final top of
 ``top-eco-reroute``), ``nlc_top_skew.png`` (the final top of ``top-skew``), ``nlc_top_slew.png``
 (the final top of ``top-slew-stage``, and byte for byte that of
-``top-slew-rounds``).
+``top-slew-rounds``), ``nlc_tile_release16.png`` (the routed tile of
+``release-16``).

@@ -5,7 +5,8 @@ a full-band satellite digitizer, hardened in ASAP7 at 1.0625 GHz. Every cycle
 it takes eight 12-bit ADC samples and hands eight 14-bit corrected samples to
 the channelizer 16 cycles later. A selected-term Volterra model regenerates
 the second- and third-order intermodulation of the LNA and ADC, subtracts it,
-and keeps its coefficients tracking by sign-error LMS. Eight correction tiles
+and keeps its coefficients tracking by sign-error LMS on the upper band of its
+own output. Eight correction tiles
 (`nlc_tile`, one output phase each, hardened once and placed eight times) sit
 in a top (`nlc_top`) that holds the sample history, four delay rings of two
 SRAMs each, the kernel store and the AXI4-Lite registers.
@@ -19,39 +20,42 @@ timing of every action) and *Boylebrook-NLC design review*
 
 ## Targets and results
 
-The figures below come from the run of release 1.4
-(`runs/2026-12-27-top-slew-rounds.rst`): `make signoff` in a clone of
-`9f0f74b` with the locked limits beside it, on the routed top of release 1.2
-through the slew stage with its repair rounds, whose results up to the
-second stage were kept under their checksums (the record says how). It gave
-"SIGNOFF PASS nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed
-off): 28 passed; open: ir". Release 1.5 (`9583096`), the same layout with
-the later stages' shared procs, gave the same verdicts and figures
-(`runs/2026-12-27-top-release-15.rst`). The column "Release 1.3" gives the
-run before it (`runs/2026-12-27-top-slew-stage.rst`).
+The RTL changed after release 1.5 (`runs/2026-12-27-lms-error.rst`): the LMS
+error is now taken from the output's upper band by an error unit in the top,
+a KCMD operation completed before a core reset is answered with its own
+result, and B and R responses close with the ready outputs when `axi_rst_n`
+is sampled low. The column "Present RTL" gives what has run on it
+(`runs/2026-12-28-release-16.rst`): the bench, coverage and mutants of a CI
+run, syntheses, and the tile laid out and signed off by `make signoff`, whose
+top had not reached its sign-off when this was written. The column "Release
+1.4" is the earlier RTL, signed off as described below: `make signoff` in a
+clone of `9f0f74b` with the locked limits beside it gave "SIGNOFF PASS
+nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed off): 28 passed;
+open: ir" (`runs/2026-12-27-top-slew-rounds.rst`), and release 1.5 gave the
+same on the same layout.
 
-| Target | Limit | Release 1.4 | Release 1.3 | Source |
+| Target | Limit | Present RTL | Release 1.4 | Source |
 |---|---|---|---|---|
 | Throughput | at least 8.5 GS/s | 8.5016 GS/s | 8.5016 GS/s | bench, `test=workload` |
 | Latency, input register to output register | exactly 16 cycles | 16 | 16 | bench, every run |
-| Bit-exact against the model | every port, every cycle | 12 of 12 runs pass | 12 of 12 | bench |
-| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; tile 100%, 100% | same | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | same | signoff mutants, default draw |
-| Tile cells | planned 26,000 | 25,400 (NUM_TERMS 4) | 25,400 | tile synthesis |
-| Top's own cells | planned 19,836 (first estimate 13,000) | 19,819 in the sign-off's count | 19,819 | top synthesis |
-| Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, goals pass at both levels | same | outline, fixed at RTL freeze (`054e06b`) |
-| Tile utilization | 60% | 65.6% final (ceiling 72%) | same tile | `make check-utilization` |
-| Top utilization of placeable area | 52% | 61.9% final (ceiling 62.4%) | 61.9% | `make check-utilization` |
-| Setup at SS, 941 ps | met in both modes | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS)[^sram] | top +16.4 ps, flat +16.4 ps[^sram] | whole `signoff run` at each level; `make flat-timing` |
-| Hold at FF | met in both modes | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS)[^sram] | top +5.9 ps, flat +5.9 ps[^sram] | whole `signoff run` at each level; `make flat-timing` |
-| Port skew of core_clk | 47.05 ps | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF[^sram] | 36.2 ps at SS[^sram] | sign-off clocks |
-| Slew | 320 ps | top's pins: none over at any corner (worst 318.8 ps at SS); inside the tiles 1,308 pins at SS, worst 942.8 ps (`make flat-slew`) | 1 pin at SS, 321.8 ps; 1,312 in the tiles | sign-off electrical; `make flat-slew` |
-| Data path register loads, tile | at most 16 | 16 | 16 | `make check-loads` on the final tile |
-| SLVT share | at most 28% a level | 0% at both levels | 0% | `make check-vt` on the final databases |
-| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW)[^sram] | same[^sram] | whole `signoff run` at each level |
-| Router violations | none | 0 at both levels | 0 | flow reports, sign-off routing |
-| DRC and LVS | pass | pass at both levels (the top's DRC on 126 of 630 windows; three more draws passed too, 227 windows in all) | pass | sign-off drc, lvs |
-| Scan chains | at most 1,200 flip-flops | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | same | floorplan check, `make scan-shift` |
+| Bit-exact against the model | every port, every cycle | 12 of 12 runs pass (`test=adapt` new) | 12 of 12 runs pass | bench |
+| Coverage | 90% of lines and branches | top 99.6% lines, 99.5% branches; tile 100%, 100% | top 99.6% lines, 99.0% branches; tile 100%, 100% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | signoff mutants, default draw |
+| Tile cells | planned 26,000 | 25,260 | 25,400 (NUM_TERMS 4) | tile synthesis |
+| Top's own cells | planned 19,836 (first estimate 13,000) | 22,963 in synthesis | 19,819 in the sign-off's count | top synthesis |
+| Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, the tile's goals pass | 340.74 x 170.37 um, goals pass at both levels | outline, fixed at RTL freeze (`054e06b`) |
+| Tile utilization | 60% | 59.2% at the floorplan, 65.1% final in the tile's sign-off | 65.6% final (ceiling 72%) | `make check-utilization` |
+| Top utilization of placeable area | 52% | 59.0% at the floorplan (check 59% +-2), 64.0% placed, 68.3% after the clock tree | 61.9% final (ceiling 62.4%) | `make check-utilization` |
+| Setup at SS, 941 ps | met in both modes | tile +16.8 ps func, +7,533 ps shift; top not signed off yet | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +5.7 ps func, +5.7 ps shift; top not signed off yet | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Port skew of core_clk | 47.05 ps | tile 16.2 ps; top not signed off yet | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF[^sram] | sign-off clocks |
+| Slew | 320 ps | tile passes (sign-off electrical); top not signed off yet | top's pins: none over at any corner (worst 318.8 ps at SS); inside the tiles 1,308 pins at SS, worst 942.8 ps (`make flat-slew`) | sign-off electrical; `make flat-slew` |
+| Data path register loads, tile | at most 16 | not run yet (own check, after the top's layout) | 16 | `make check-loads` on the final tile |
+| SLVT share | at most 28% a level | not run yet | 0% at both levels | `make check-vt` on the final databases |
+| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (13.5 mW); top not signed off yet | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW)[^sram] | whole `signoff run` at each level |
+| Router violations | none | tile 0; top not routed yet | 0 at both levels | flow reports, sign-off routing |
+| DRC and LVS | pass | tile pass; top not run yet | pass at both levels (the top's DRC on 126 of 630 windows; three more draws passed too, 227 windows in all) | sign-off drc, lvs |
+| Scan chains | at most 1,200 flip-flops | not run yet | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | floorplan check, `make scan-shift` |
 
 [^sram]: Estimate for the top. The top's timing, flat runs included, is
     analysed with the SRAMs' typical-only views and a 10% derate, and its IR
@@ -59,31 +63,35 @@ run before it (`runs/2026-12-27-top-slew-stage.rst`).
 
 ## Status
 
-The design is not signed off. Releases 1.0 to 1.5 are declared below as
-releases that are not signed off.
+The design is not signed off. On the present RTL, `make signoff`
+(`runs/2026-12-28-release-16.rst`) gave "SIGNOFF PASS nlc_tile: 27 passed"
+for the new tile, and the top was still in its layout stages when this was
+written, so the top has no sign-off, flat timing or own checks on this RTL
+yet. The top's layout starts from 59.0% of its placeable area, where the
+frozen outline was sized for 52%, and reached 68.3% after its clock tree,
+over the 62.4% ceiling of `make check-utilization`. Releases 1.0 to 1.5 are
+of the earlier RTL and are declared below as releases that are not signed
+off.
 
-The tile is signed off: the sign-off of release 1.4 gave "SIGNOFF PASS
-nlc_tile: 27 passed" with the lock judged, and `signoff run --release`
-passed too. The top's final layout has 0 router violations and passes the
-sign-off's routing, DRC and LVS, setup and hold in both modes at every
-corner, port skew at every corner, slew, capacitance and fanout at every
-corner, the tile abstract, the levels and the goals, and flat timing passes
-with all eight tiles. One item of the top's sign-off is open, and one own
-check fails. Each stands in `signoff/pending` with its figure, its cause and
-the attempts made:
+On release 1.5's layout the tile was signed off, and the top's final layout
+had 0 router violations and passed the sign-off's routing, DRC and LVS,
+setup and hold in both modes at every corner, port skew, slew, capacitance
+and fanout at every corner, the tile abstract, the levels and the goals,
+and flat timing passed with all eight tiles. One item of the top's sign-off
+was open, and one own check failed. Each stands in `signoff/pending` with its
+figure, its cause and the attempts made:
 
 - Static IR drop: 2.91% VDD and 4.94% VSS against the top's 2.0%. The
-  locked limits add 5 mW to each ring SRAM's own 5.9 mW, which makes it
-  10.9 mW where the requirements take 5 mW for IR analysis (1.63% and 2.39%
-  at 5 mW in analysis). Most of the VSS drop lies on M8 and M9 between the
+  locked limits then added 5 mW to each ring SRAM's own 5.9 mW, which made
+  it 10.9 mW where the requirements take 5 mW for IR analysis (1.63% and
+  2.39% at 5 mW in analysis). The lock now adds nothing there. Most of the VSS drop lies on M8 and M9 between the
   ring SRAMs and the VSS bumps 45 to 60 um away
   (`runs/2026-12-26-top-ir-head-grid.rst`). At 5 mW the two levels' VSS
   drops add to 2.66% (tile 0.27%), within the requirements' 3% a rail, but
   over the top's 2.0% share. Giving VSS two M8 straps to each VDD strap, with
   denser M7 over the ring SRAMs, brought both rails to 1.92% and 1.97% at
-  5 mW and 3.54% and 3.65% at the locked power, in analysis only; that grid
-  needs the top rebuilt from its floorplan and is not built
-  (`runs/2026-12-27-top-ir-rail-split.rst`).
+  5 mW and 3.54% and 3.65% at the locked power of then, in analysis only;
+  that grid is not built (`runs/2026-12-27-top-ir-rail-split.rst`).
 - The own check `make flat-slew`: the broadcast nets bring up to 942.8 ps
   into the tiles, where 1,308 pins are over the limit at SS (645 at FF). The
   tile's view has no pin limit, so neither the top's repair nor its sign-off
@@ -320,16 +328,18 @@ checks, each with a run on a bad input that must fail:
   passes, the second stage's route of release 1.2 after 4, and the slew
   stage's route of release 1.3 after 6, and its second round in release 1.4
   after 4.
-- Under another draw of mutants (`--seed 2`) the tile's control mutants reach
-  15 of 20 (bar 14). The gating run adapts through valid gaps before its last
-  read-back, which catches an accumulator that adds on invalid words. The five
-  control survivors hold an accumulator clock gate open or drop its reset
-  term. An open gate only costs power, because the contribution is zero then,
-  and every core reset is followed by a load whose restart clears the
-  accumulators, so no port shows either change. The bench may not reach
-  inside the design to watch the gate, and the tool's proof ends in "Networks
-  are not equivalent" within the first two cycles, so they stay survivors.
-  The default draw leaves survivors of the same kind at both levels.
+- On the earlier RTL, another draw of mutants (`--seed 2`) brought the
+  tile's control mutants to 15 of 20 (bar 14), and the five control
+  survivors held an accumulator clock gate open or dropped its reset term.
+  On the present RTL the default draw (CI run on `ed94473`) leaves one
+  control survivor at the top (the reset term of an accumulator's gate
+  enable inverted, in `u_tile2`) and two at the tile (an accumulator's gate
+  enable with its epoch term stuck at 1, and a term's enable pipeline that
+  loses its reset). An open gate only costs power, because the contribution
+  is zero then. A lost reset of the enable pipeline leaves old enable bits
+  for the first cycles after a core reset, which no reset case of the bench
+  showed at a port. The bench may not reach inside the design to watch
+  either, so they stay survivors, and the weakness is listed here.
 - The constraints set no clock-path slew limit, so no own clock-slew script
   is needed; the sign-off command's clock slew check (60 ps at TT) applies.
 
