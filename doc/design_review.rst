@@ -166,7 +166,8 @@ earlier design, in which sign(y) fed the accumulators.
        climb to 0.61 and 0.23 by epoch 400.
      - high
      - Uniform dither of -512 to 511 from a 16-bit LFSR ahead of the sign.
-       The same case then ends at 0.046 and 0.044.
+       The same case then ends at 0.046 and 0.044, and at 0.041 and 0.044
+       in the cycle model with the LFSR.
      - analysis only, since 400 epochs are beyond the bench
        (``runs/2026-12-27-lms-error.rst``); ``test=adapt`` runs the design
        with the dither

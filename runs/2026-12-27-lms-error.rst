@@ -39,7 +39,17 @@ runs/lms_error_analysis.py clean``, and so on):
    0.12/0.15 distorted, noise 32 LSB  60: +0.0202 +0.0431  200: +0.0362 +0.0703
    clean 0.18/0.21, four terms        100: -0.0000 +0.0150 +0.0074 -0.0139  400: -0.0010 +0.0601 +0.0293 -0.0571
 
-The first line is the fault (the same figures as the ports showed: 0.024
+The same skewed case through the cycle model (``python3
+runs/lms_error_analysis.py model``), which matches the RTL bit for bit in
+the bench and uses its LFSR for the dither:
+
+.. code-block:: text
+
+   model, 0.06/0.11 distorted, epoch 60: +0.0316 +0.0437
+   model, 0.06/0.11 distorted, epoch 200: +0.0342 +0.0498
+   model, 0.06/0.11 distorted, epoch 400: +0.0412 +0.0441
+
+The first line of the first table is the fault (the same figures as the ports showed: 0.024
 after 10 epochs, 0.144 after 60). The tenth difference keeps the clean case
 at zero. Without dither, a lopsided error drives x^2 and x^3 away on the
 distorted 0.06 and 0.11 tones; with it they stay near 0.045. Over six pairs
@@ -99,6 +109,7 @@ top now starts at 59.0% of its placeable area against 52% at the freeze, and
 the floorplan check expects 59%. The tile, without the two basis registers,
 went from 3,150 to 3,108 um2 and starts at 59.2%.
 
-Not checked here: the 400-epoch runs are analysis only, beyond the bench;
-the analysis draws dither from a random generator, not the LFSR; and no
-layout had run when this was written.
+Not checked here: the 400-epoch runs are beyond the bench, so only the
+model, not the RTL, ran them; the word-level analysis draws its dither from a
+random generator, not the LFSR; and no layout had run when this was
+written.

@@ -95,5 +95,22 @@ if __name__ == "__main__":
         for noise in (0.0, 32.0):
             show("0.12/0.15 distorted, noise %g LSB" % noise,
                  run((0.12, 0.15), 0.35, 0.05, 0.05, 200, 0, TWO, noise=noise, seed=3), (60, 200))
+    elif case == "model":
+        # the skewed case through the cycle model, with the design's LFSR
+        sys.path.insert(0, "model")
+        import gen_cases
+        run_ = gen_cases.Run("skewed", phase=0, seed=5)
+        run_.stream(gen_cases.TwoTone(6, tones=((0.35, 0.06), (0.35, 0.11)), noise=0.0,
+                                      second=0.05, third=0.05, memory=0.0), gen_cases.full_rate)
+        run_.boot()
+        run_.program_terms([gen_cases.term(0, 0), gen_cases.term(0, 0, 0, 1)])
+        run_.kernel_write(0, gen_cases.kernel([0.0] * 8, [16, 16, 16, 16], 0x03))
+        run_.write(gen_cases.ADDR_CTRL, gen_cases.ctrl(correct=1, adapt=1, step=0))
+        for epoch in range(1, 401):
+            run_.next_event("commit", limit=1100)
+            run_.lines.clear()
+            if epoch in (60, 200, 400):
+                values = [c / float(1 << 23) for c in run_.model.wc.coefficients[:2]]
+                print("model, 0.06/0.11 distorted, epoch %d: %s" % (epoch, " ".join("%+.4f" % v for v in values)))
     elif case == "high":
         show("clean 0.18/0.21, four terms", run((0.18, 0.21), 0.3, 0.0, 0.0, 400, 5, FOUR), (100, 400))

@@ -1,18 +1,18 @@
 name,figure,value
 nlc_tile,bench_latency_cycles,16
 nlc_tile,bench_throughput_gsps,8.5016
-nlc_tile,cell_area_um2,3544.86
+nlc_tile,cell_area_um2,3492.64
 nlc_tile,core_area_um2,5402.59
 nlc_tile,die_area_um2,5562.91
 nlc_tile,excepted_endpoints,0
 nlc_tile,exceptions,1
-nlc_tile,hold_slack_ns,0.008848
+nlc_tile,hold_slack_ns,0.005715
 nlc_tile,period_ns,0.941
-nlc_tile,power_mw,14.7686
-nlc_tile,setup_slack_ns,0.016518
-nlc_tile,synth_cells,25400
-nlc_tile,timed_endpoints,11446
-nlc_tile,wire_length_um,103204
+nlc_tile,power_mw,13.5426
+nlc_tile,setup_slack_ns,0.016764
+nlc_tile,synth_cells,25260
+nlc_tile,timed_endpoints,11115
+nlc_tile,wire_length_um,101377
 nlc_top,bench_latency_cycles,16
 nlc_top,bench_throughput_gsps,8.5016
 nlc_top,cell_area_um2,3456.13

@@ -260,7 +260,12 @@ plan*, section Outline at RTL freeze). One RTL change has followed, with a
 report as its reason: `ceef206` takes the kernel controller's start test
 from the LMS epoch end alone, after the sign-off's timing report showed the
 path from `set_change_busy` running 205 um to `u_lms` and back
-(`runs/2026-12-26-top-setup.rst`).
+(`runs/2026-12-26-top-setup.rst`). Three faults found at the ports followed
+(`8a32e6b`, `ed94473`, `runs/2026-12-27-lms-error.rst`): the LMS error, now
+from the output's upper band with an error unit in the top, the KCMD
+completion across a core reset, and the B and R valids at an AXI reset. The
+outline stayed as it was, so the top now starts at 59% of its placeable area
+instead of 52%, and the floorplan check expects that figure.
 
 Closed so far: the specification, the review table, the reference model and
 its vectors, the RTL at full size, the testbench with twelve runs, coverage
@@ -278,7 +283,7 @@ checks, each with a run on a bad input that must fail:
 | `make xcheck` | four-state Icarus run, no control output unknown after reset | `make xcheck-negative` |
 | `make check-vt` | SLVT at most 28% of cells at each level | `make check-vt-negative` |
 | `make check-loads` | at most 16 loads on every tile datapath register | `make check-loads-negative` |
-| `make check-utilization` | utilization at each level against 1.2 times its starting value | `make check-utilization-negative` |
+| `make check-utilization` | utilization at each level against 1.2 times the requirements' starting value (tile 72%, top 62.4%) | `make check-utilization-negative` |
 | `make check-scan-paths` | the structure behind the functional false paths on the tiles' scan paths, on both final databases | `make check-scan-paths-negative` |
 | `make stage-slack` | every routed tile register in one pipeline stage, worst slack by stage | `make stage-slack-negative` |
 
