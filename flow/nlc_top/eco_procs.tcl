@@ -48,7 +48,9 @@ proc routed_state {} {
 
 # Cells that the repair left alone are locked, so only new and resized
 # cells move and the routed wires of the rest stay valid. The displacement
-# is in um, horizontal and vertical.
+# is in um, horizontal and vertical. At the top's 70% a resized buffer found
+# no site within 50 x 20 um (DPL-0036), so a failed legalization is tried
+# once more with four times the reach.
 proc legalize_changed {routed_cells {displacement {50 20}}} {
   set block [ord::get_db_block]
   set locked {}
@@ -60,7 +62,10 @@ proc legalize_changed {routed_cells {displacement {50 20}}} {
       lappend locked $inst
     }
   }
-  detailed_placement -max_displacement $displacement
+  if {[catch {detailed_placement -max_displacement $displacement} message]} {
+    puts "legalization within $displacement um failed ($message), trying again with four times the reach"
+    detailed_placement -max_displacement [lmap reach $displacement {expr {4 * $reach}}]
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
