@@ -195,8 +195,10 @@ accumulators with their snapshot bank and readout.
 
 The LMS readout after a boundary at edge b sends one term index per cycle
 from edge b+1. Each tile returns that term's snapshot from a register two
-cycles later, and the top captures the eight values, adds them in two stages,
-shifts and saturates. The last of eight terms is ready at edge b+14, and the
+cycles later, and the top captures the eight values, adds them in two stages
+(first the four tiles of the west half and of the east half, then the two
+halves, so that each first sum takes its inputs from nearby tiles), shifts
+and saturates. The last of eight terms is ready at edge b+14, and the
 commit at edge b+16 writes all of them into the working copy in one cycle.
 
 Memories

@@ -127,12 +127,15 @@ module nlc_lms
   end
 
   // sum over the tiles
+  // Tile k and tile k+4 share a column of the floorplan, so each half sum
+  // takes the two columns of one half of the die, west or east, and its
+  // inputs come from nearby tiles.
   logic signed [HALF_SUM_BITS-1:0] half_sum [2];
   logic signed [SUM_BITS-1:0] term_sum;
 
   always_ff @(posedge core_clk) begin
-    half_sum[0] <= HALF_SUM_BITS'(snapshot[0]) + HALF_SUM_BITS'(snapshot[1]) + HALF_SUM_BITS'(snapshot[2]) + HALF_SUM_BITS'(snapshot[3]);
-    half_sum[1] <= HALF_SUM_BITS'(snapshot[4]) + HALF_SUM_BITS'(snapshot[5]) + HALF_SUM_BITS'(snapshot[6]) + HALF_SUM_BITS'(snapshot[7]);
+    half_sum[0] <= HALF_SUM_BITS'(snapshot[0]) + HALF_SUM_BITS'(snapshot[1]) + HALF_SUM_BITS'(snapshot[4]) + HALF_SUM_BITS'(snapshot[5]);
+    half_sum[1] <= HALF_SUM_BITS'(snapshot[2]) + HALF_SUM_BITS'(snapshot[3]) + HALF_SUM_BITS'(snapshot[6]) + HALF_SUM_BITS'(snapshot[7]);
     term_sum <= SUM_BITS'(half_sum[0]) + SUM_BITS'(half_sum[1]);
   end
 
