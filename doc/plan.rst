@@ -523,10 +523,11 @@ area), since repair, clock tree and hold buffers add up to a fifth to the
 cell area that the floorplan counted.
 
 The LMS error unit came after the freeze, on the same outline, because the
-error of the frozen design could not find the distortion. It takes the top's
-synthesized cell area from 2,799 to 3,215 um2 (22,963 cells, counted with
-scan flip-flops), so the top starts at 59.0% of its placeable area with the
-clones counted, and the floorplan check expects 59% (+-2). The ceiling of the
+error of the frozen design could not find the distortion. With it, and with
+the LMS sums and the error filter mapped as modules of their own for speed,
+the top's synthesized cell area goes from 2,799 to 3,271 um2 (23,426 cells,
+counted with scan flip-flops), so the top starts at 60.1% of its placeable
+area with the clones counted, and the floorplan check expects 59% (+-2). The ceiling of the
 final database stays at 62.4%, 1.2 times the 52% of the requirements, which
 leaves a tenth of the cell area for repair, clock tree and hold buffers
 where the freeze allowed a fifth. The tile lost the stage 12 and 13 basis
