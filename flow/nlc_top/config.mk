@@ -31,7 +31,8 @@ export ABC_AREA = 0
 # The LMS sums and the LMS error filter are mapped by ABC on their own. In
 # the flat netlist ABC left a 4-operand sum 68 ps and the error filter 52 ps
 # short of the period on gate delays alone (no wires, SS), and kept apart
-# they met it by 350 ps and 95 ps, for the same area. The modules keep their
-# hierarchy in the netlist, so their instances are named u_lms/... and
+# they met it by 350 ps and 95 ps, for 50 um2 more cell area (3,271 against
+# 3,222 um2, 0.9 points of the top's starting utilization). The modules keep
+# their hierarchy in the netlist, so their instances are named u_lms/... and
 # u_lms_error/... after linking.
 export SYNTH_KEEP_MODULES = nlc_lms$$nlc_top.u_lms nlc_lms_error$$nlc_top.u_lms_error
