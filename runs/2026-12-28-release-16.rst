@@ -86,6 +86,19 @@ one word in 16 the snapshots hold at most 18 bits and the sum 21 (*Boylebrook-
 NLC design review*, R24), so a narrower sum is the RTL remedy if the ECO
 stage's repair does not close them.
 
-Not run when this was written: the top's detailed route and the later
-stages, its sign-off, flat timing and slew, the scan shift simulation and
-the top's own checks.
+The detailed route then ended with 23 router violations after 16 passes
+and its rip-up round (the round's input was kept), 22 of them in one spot
+of the spine at x 129 to 133 um, y 84 to 88.5 um, among dense logic and
+``u_axi_regs`` and ``u_coef_delay`` cells. On the extracted wires setup at
+SS was -53.3 ps (TNS -406.5 ps) and hold at FF +1.8 ps, with the same LMS
+sums worst and the LMS error filter's ``far_sum`` at -7 ps.
+
+The ECO stage's first run took setup only to -27.1 ps in its repair and
+then stopped in legalization with ``DPL-0036``: one resized repeater of its
+117 changed cells found no site within 50 x 20 um. A second run, with the
+legalization retry of commit ``0517b87``, was cut off when the machine
+stopped, and the build folder did not survive. So the top's ECO, skew and
+slew stages, its sign-off, flat timing and slew, the scan shift simulation
+and the top's own checks did not run on this RTL in this release run.
+The next run (``runs/2026-12-28-release-17.rst``) starts again from
+synthesis with the LMS sums changed.

@@ -361,6 +361,33 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 
      - 69.9% utilization at global route
+   * - release-16 (top, later)
+     - the same top, detailed route and ECO stage
+     - routed (23 violations); the ECO stage stopped in legalization (DPL-0036), its second run cut off
+     - -53.3 (routed)
+     - -406.5
+     - +1.8
+     - 0
+     - 23
+     - 
+   * - release-17 (tile)
+     - tile of the present RTL, built again
+     - routed (0 violations), GDS, SIGNOFF PASS, the same figures as release-16
+     - +16.8 (sign-off)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 3,492.6, 65.1% utilization
+   * - release-17 (top)
+     - top with the LMS sums by floorplan half and the LMS modules mapped on their own
+     - ECO stage routed (0 violations); skew stage not applied (33 violations in its route)
+     - -54.9 (ECO stage, extracted)
+     - -70.0
+     - -2.1
+     - 0
+     - 0
+     - 3,948.4, 70.7% utilization at global route
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -379,4 +406,5 @@ to 424 mV, and the VSS drop of the new grid's analysis to 40 mV, in
 ``top-eco-reroute``), ``nlc_top_skew.png`` (the final top of ``top-skew``), ``nlc_top_slew.png``
 (the final top of ``top-slew-stage``, and byte for byte that of
 ``top-slew-rounds``), ``nlc_tile_release16.png`` (the routed tile of
-``release-16``).
+``release-16``), ``nlc_top_release17_route.png`` (the top of ``release-17``
+after its detailed route).

@@ -25,9 +25,10 @@ error is now taken from the output's upper band by an error unit in the top,
 a KCMD operation completed before a core reset is answered with its own
 result, and B and R responses close with the ready outputs when `axi_rst_n`
 is sampled low. The column "Present RTL" gives what has run on it
-(`runs/2026-12-28-release-16.rst`): the bench, coverage and mutants of a CI
-run, syntheses, and the tile laid out and signed off by `make signoff`, whose
-top had not reached its sign-off when this was written. The column "Release
+(`runs/2026-12-28-release-17.rst`, after the first run in
+`runs/2026-12-28-release-16.rst`): the bench, coverage and mutants of a CI
+run, syntheses, the tile laid out and signed off, and the top laid out
+through its ECO and skew stages, without a sign-off. The column "Release
 1.4" is the earlier RTL, signed off as described below: `make signoff` in a
 clone of `9f0f74b` with the locked limits beside it gave "SIGNOFF PASS
 nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed off): 28 passed;
@@ -42,18 +43,18 @@ same on the same layout.
 | Coverage | 90% of lines and branches | top 99.6% lines, 99.5% branches; tile 100%, 100% | top 99.6% lines, 99.0% branches; tile 100%, 100% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | top 30 of 30, 19 of 20; tile 30 of 30, 18 of 20 | signoff mutants, default draw |
 | Tile cells | planned 26,000 | 25,260 | 25,400 (NUM_TERMS 4) | tile synthesis |
-| Top's own cells | planned 19,836 (first estimate 13,000) | 22,963 in synthesis | 19,819 in the sign-off's count | top synthesis |
+| Top's own cells | planned 19,836 (first estimate 13,000) | 23,426 in synthesis | 19,819 in the sign-off's count | top synthesis |
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, the tile's goals pass | 340.74 x 170.37 um, goals pass at both levels | outline, fixed at RTL freeze (`054e06b`) |
 | Tile utilization | 60% | 59.2% at the floorplan, 65.1% final in the tile's sign-off | 65.6% final (ceiling 72%) | `make check-utilization` |
-| Top utilization of placeable area | 52% | 59.0% at the floorplan (check 59% +-2), 64.0% placed, 68.3% after the clock tree | 61.9% final (ceiling 62.4%) | `make check-utilization` |
-| Setup at SS, 941 ps | met in both modes | tile +16.8 ps func, +7,533 ps shift; top not signed off yet | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
-| Hold at FF | met in both modes | tile +5.7 ps func, +5.7 ps shift; top not signed off yet | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Top utilization of placeable area | 52% | 60.1% at the floorplan (check 59% +-2), 64.5% placed, 68.8% after the clock tree, 70.7% at global route | 61.9% final (ceiling 62.4%) | `make check-utilization` |
+| Setup at SS, 941 ps | met in both modes | tile +16.8 ps func, +7,533 ps shift; top -54.9 ps func on its routed wires after the ECO stage, not signed off[^sram] | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +5.7 ps func, +5.7 ps shift; top -2.1 ps on its routed wires after the ECO stage, not signed off[^sram] | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
 | Port skew of core_clk | 47.05 ps | tile 16.2 ps; top not signed off yet | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF[^sram] | sign-off clocks |
 | Slew | 320 ps | tile passes (sign-off electrical); top not signed off yet | top's pins: none over at any corner (worst 318.8 ps at SS); inside the tiles 1,308 pins at SS, worst 942.8 ps (`make flat-slew`) | sign-off electrical; `make flat-slew` |
-| Data path register loads, tile | at most 16 | not run yet (own check, after the top's layout) | 16 | `make check-loads` on the final tile |
-| SLVT share | at most 28% a level | not run yet | 0% at both levels | `make check-vt` on the final databases |
+| Data path register loads, tile | at most 16 | 16, none over (`make check-loads` on the release-17 tile) | 16 | `make check-loads` on the final tile |
+| SLVT share | at most 28% a level | tile 0% (`make check-vt-tile`); top not run yet | 0% at both levels | `make check-vt` on the final databases |
 | Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (13.5 mW); top not signed off yet | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW)[^sram] | whole `signoff run` at each level |
-| Router violations | none | tile 0; top not routed yet | 0 at both levels | flow reports, sign-off routing |
+| Router violations | none | tile 0; top 0 after its ECO stage (1 after its detailed route) | 0 at both levels | flow reports, sign-off routing |
 | DRC and LVS | pass | tile pass; top not run yet | pass at both levels (the top's DRC on 126 of 630 windows; three more draws passed too, 227 windows in all) | sign-off drc, lvs |
 | Scan chains | at most 1,200 flip-flops | not run yet | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | floorplan check, `make scan-shift` |
 
@@ -63,15 +64,21 @@ same on the same layout.
 
 ## Status
 
-The design is not signed off. On the present RTL, `make signoff`
-(`runs/2026-12-28-release-16.rst`) gave "SIGNOFF PASS nlc_tile: 27 passed"
-for the new tile, and the top was still in its layout stages when this was
-written, so the top has no sign-off, flat timing or own checks on this RTL
-yet. The top's layout starts from 59.0% of its placeable area, where the
-frozen outline was sized for 52%, and reached 68.3% after its clock tree,
-over the 62.4% ceiling of `make check-utilization`. Releases 1.0 to 1.5 are
-of the earlier RTL and are declared below as releases that are not signed
-off.
+The design is not signed off. On the present RTL the tile is signed off
+("SIGNOFF PASS nlc_tile: 27 passed", twice, with the same figures:
+`runs/2026-12-28-release-16.rst`, `runs/2026-12-28-release-17.rst`). The
+top has no sign-off, flat timing or own checks on this RTL yet. Its last
+layout run (`runs/2026-12-28-release-17.rst`) reached global route with 0
+overflow and +3.2 ps setup, and its ECO stage routed it to 0 router
+violations, but on the extracted wires setup at SS is -54.9 ps (a path
+inside the ring `u_ring2` with a late launch branch of the clock tree, then
+the LMS error filter's sums at -6.7 ps) and hold at FF -2.1 ps. The skew
+stage's repair of these paths was not applied, since the route of its
+changed nets stayed at 33 router violations. The top starts from 60.1% of
+its placeable area, where the frozen outline was sized for 52%, and reached
+70.7% at global route, over the 62.4% ceiling of `make check-utilization`.
+Releases 1.0 to 1.5 are of the earlier RTL and are declared below as
+releases that are not signed off.
 
 On release 1.5's layout the tile was signed off, and the top's final layout
 had 0 router violations and passed the sign-off's routing, DRC and LVS,
@@ -264,8 +271,12 @@ path from `set_change_busy` running 205 um to `u_lms` and back
 (`8a32e6b`, `ed94473`, `runs/2026-12-27-lms-error.rst`): the LMS error, now
 from the output's upper band with an error unit in the top, the KCMD
 completion across a core reset, and the B and R valids at an AXI reset. The
-outline stayed as it was, so the top now starts at 59% of its placeable area
-instead of 52%, and the floorplan check expects that figure.
+outline stayed as it was, so the top now starts at 60.1% of its placeable
+area instead of 52%, and the floorplan check expects 59% (+-2). After the
+routed top's timing report of release 16 (`runs/2026-12-28-release-16.rst`),
+`9e030ca` sums the LMS snapshots by floorplan half, with the same result,
+and the top's synthesis maps `nlc_lms` and `nlc_lms_error` as modules of
+their own (`runs/2026-12-28-release-17.rst`).
 
 Closed so far: the specification, the review table, the reference model and
 its vectors, the RTL at full size, the testbench with twelve runs, coverage
@@ -290,6 +301,12 @@ checks, each with a run on a bad input that must fail:
 ## Known weaknesses
 
 - The top's sign-off misses under Status, each in `signoff/pending`.
+- On the present RTL the ECO stage's repair estimated setup +11.1 ps and
+  hold +10.0 ps, and after its route of every data net the extracted top
+  read -54.9 ps and -2.1 ps: the worst path (inside `u_ring2`) lost 66 ps
+  against the estimate. The skew stage, whose capture clock buffers would
+  have covered it, stopped at 33 router violations in the route of its 22
+  changed nets and was not applied (`runs/2026-12-28-release-17.rst`).
 - The ECO stage routes the repaired top to 0 violations, but only by
   routing every data net again (the clock keeps its wires), since a route of
   the changed nets alone did not converge in three attempts. That new route
