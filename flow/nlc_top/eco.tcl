@@ -176,7 +176,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   set outcome "ECO cells [llength $changed], nets [llength $nets], router violations $violations (routed database $routed_violations)"
   if {![design_is_routed] || $violations > $routed_violations} {
     write_db $build/5_3_eco_failed.odb
-    hand_on_input 5_2_route 5_3_eco "ECO NOT APPLIED: the route of the repaired top left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $routed_violations on the routed database ($reports/5_3_eco_drc.rpt), so the routed database is handed on unchanged"
+    hand_on_input 5_2_route 5_3_eco "ECO NOT APPLIED: the route of the repaired top left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $routed_violations on the routed database ($reports/5_3_eco_drc_not_applied.rpt), so the routed database is handed on unchanged"
     exit
   }
 }

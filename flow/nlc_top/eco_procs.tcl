@@ -134,10 +134,17 @@ proc route_with_retries {report maze_log passes repair_passes repair_rounds} {
 }
 
 # The stage's input goes on unchanged when its route fails, so that the
-# sign-off judges a routed top. The summary and the log say so first.
+# sign-off judges a routed top. The summary and the log say so first. The
+# failed route's violations move to <output>_drc_not_applied.rpt, and the
+# input's report takes the output's name, since the next stage compares its
+# own route with the violations of that report.
 proc hand_on_input {input output outcome} {
   global build reports
   puts $outcome
+  if {[file exists $reports/${output}_drc.rpt]} {
+    file rename -force $reports/${output}_drc.rpt $reports/${output}_drc_not_applied.rpt
+  }
+  file copy -force $reports/${input}_drc.rpt $reports/${output}_drc.rpt
   file copy -force $build/$input.odb $build/$output.odb
   file copy -force $build/$input.spef $build/$output.spef
   foreach file [list $build/$output.odb $build/$output.spef] {

@@ -266,7 +266,7 @@ lassign [route_changed Skew $routed_cells $routed_nets $reports/5_4_skew_drc.rpt
 set outcome "Skew cells [llength $changed], nets [expr {[llength $nets] + [llength $cleared]}], router violations $violations (input $input_violations)"
 if {![design_is_routed] || $violations > $input_violations} {
   write_db $build/5_4_skew_failed.odb
-  hand_on_input 5_3_eco 5_4_skew "SKEW NOT APPLIED: the route of the changed nets left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $input_violations on the input ($reports/5_4_skew_drc.rpt), so the input is handed on unchanged"
+  hand_on_input 5_3_eco 5_4_skew "SKEW NOT APPLIED: the route of the changed nets left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $input_violations on the input ($reports/5_4_skew_drc_not_applied.rpt), so the input is handed on unchanged"
   exit
 }
 puts $outcome

@@ -149,12 +149,15 @@ foreach round {1 2 3} {
   set outcome "Slew round $round cells [llength $changed], nets [expr {[llength $nets] + [llength $cleared]}], router violations $violations (input $input_violations)"
   if {![design_is_routed] || $violations > $input_violations} {
     write_db $build/5_5_slew_failed.odb
-    set failure "the route of the changed nets left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $input_violations on the input ($reports/5_5_slew_drc.rpt)"
+    set failure "the route of the changed nets left [expr {[design_is_routed] ? {} : {nets unrouted and }}]$violations router violations against $input_violations on the input ($reports/5_5_slew_drc_not_applied.rpt)"
     if {$round == 1} {
       hand_on_input 5_4_skew 5_5_slew "SLEW NOT APPLIED: $failure, so the input is handed on unchanged"
       exit
     }
-    # The previous round's database, parasitics and reports stay as written.
+    # The previous round's database, parasitics and reports stay as written,
+    # and its violations report takes the stage's name again.
+    file rename -force $reports/5_5_slew_drc.rpt $reports/5_5_slew_drc_not_applied.rpt
+    file copy -force $reports/5_5_slew_drc_kept.rpt $reports/5_5_slew_drc.rpt
     set summary [open $reports/5_5_slew_summary.txt]
     set text [read $summary]
     close $summary
@@ -168,6 +171,7 @@ foreach round {1 2 3} {
   puts $outcome
   lappend outcomes $outcome
   write_db $build/5_5_slew.odb
+  file copy -force $reports/5_5_slew_drc.rpt $reports/5_5_slew_drc_kept.rpt
 
   # reports on extracted parasitics
   if {$round == 1} {
