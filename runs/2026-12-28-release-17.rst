@@ -150,3 +150,10 @@ ended at 33 too. So the stage handed its input on unchanged:
 sign-off, flat timing and slew, the scan shift simulation and the top's own
 checks had not run on this RTL when this was written, and the top's setup
 and hold misses stand.
+
+The slew stage read its input's router violations from the skew stage's
+report, which still held the 33 of the failed route, while the database
+handed on had 0 (``Slew round 1 input: setup -54.9 ps, hold -2.1 ps, 31
+slew violations, 33 router violations``). So this run of the slew stage
+would keep a route with up to 33 violations. Commit ``49085cd`` makes a
+stage that hands its input on also hand on the input's violations report.
