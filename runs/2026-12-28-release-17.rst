@@ -157,3 +157,27 @@ handed on had 0 (``Slew round 1 input: setup -54.9 ps, hold -2.1 ps, 31
 slew violations, 33 router violations``). So this run of the slew stage
 would keep a route with up to 33 violations. Commit ``49085cd`` makes a
 stage that hands its input on also hand on the input's violations report.
+
+Slew stage
+----------
+
+Round 1 changed 30 cells and 62 nets, and their route ended at 0 router
+violations:
+
+.. code-block:: text
+
+   Slew round 1 result: setup -54.9 ps, hold -2.1 ps, 31 slew violations before, setup -54.9 ps, hold 5.4 ps, 2 slew violations after
+
+Round 2 changed 2 cells and 4 nets, again routed to 0 violations:
+
+.. code-block:: text
+
+   Slew round 2 result: setup -54.9 ps, hold 5.4 ps, 2 slew violations before, setup -54.9 ps, hold 5.4 ps, 1 slew violations after
+
+So the top after two slew rounds is routed with 0 router violations, hold
++5.4 ps at FF and one slew violation, and misses setup at SS by 54.9 ps on
+the ``u_ring2`` path. A third round (from ``Slew round 3 input: setup -54.9
+ps, hold 5.4 ps, 1 slew violations, 0 router violations``) was routing when
+the session ended. The top's final stage, its sign-off, flat timing and
+slew, the scan shift simulation and the top's own checks were not run on
+this RTL.

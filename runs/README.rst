@@ -381,10 +381,10 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 3,492.6, 65.1% utilization
    * - release-17 (top)
      - top with the LMS sums by floorplan half and the LMS modules mapped on their own
-     - ECO stage routed (0 violations); skew stage not applied (33 violations in its route)
-     - -54.9 (ECO stage, extracted)
+     - ECO and slew stages routed (0 violations); skew stage not applied (33 violations in its route)
+     - -54.9 (slew stage, extracted)
      - -70.0
-     - -2.1
+     - +5.4
      - 0
      - 0
      - 3,948.4, 70.7% utilization at global route

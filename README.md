@@ -28,7 +28,7 @@ is sampled low. The column "Present RTL" gives what has run on it
 (`runs/2026-12-28-release-17.rst`, after the first run in
 `runs/2026-12-28-release-16.rst`): the bench, coverage and mutants of a CI
 run, syntheses, the tile laid out and signed off, and the top laid out
-through its ECO and skew stages, without a sign-off. The column "Release
+through its ECO, skew and slew stages, without a sign-off. The column "Release
 1.4" is the earlier RTL, signed off as described below: `make signoff` in a
 clone of `9f0f74b` with the locked limits beside it gave "SIGNOFF PASS
 nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed off): 28 passed;
@@ -47,14 +47,14 @@ same on the same layout.
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, the tile's goals pass | 340.74 x 170.37 um, goals pass at both levels | outline, fixed at RTL freeze (`054e06b`) |
 | Tile utilization | 60% | 59.2% at the floorplan, 65.1% final in the tile's sign-off | 65.6% final (ceiling 72%) | `make check-utilization` |
 | Top utilization of placeable area | 52% | 60.1% at the floorplan (check 59% +-2), 64.5% placed, 68.8% after the clock tree, 70.7% at global route | 61.9% final (ceiling 62.4%) | `make check-utilization` |
-| Setup at SS, 941 ps | met in both modes | tile +16.8 ps func, +7,533 ps shift; top -54.9 ps func on its routed wires after the ECO stage, not signed off[^sram] | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
-| Hold at FF | met in both modes | tile +5.7 ps func, +5.7 ps shift; top -2.1 ps on its routed wires after the ECO stage, not signed off[^sram] | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Setup at SS, 941 ps | met in both modes | tile +16.8 ps func, +7,533 ps shift; top -54.9 ps func on its routed wires after the ECO and slew stages, not signed off[^sram] | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +5.7 ps func, +5.7 ps shift; top +5.4 ps on its routed wires after the slew stage (-2.1 ps after the ECO stage), not signed off[^sram] | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
 | Port skew of core_clk | 47.05 ps | tile 16.2 ps; top not signed off yet | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF[^sram] | sign-off clocks |
 | Slew | 320 ps | tile passes (sign-off electrical); top not signed off yet | top's pins: none over at any corner (worst 318.8 ps at SS); inside the tiles 1,308 pins at SS, worst 942.8 ps (`make flat-slew`) | sign-off electrical; `make flat-slew` |
 | Data path register loads, tile | at most 16 | 16, none over (`make check-loads` on the release-17 tile) | 16 | `make check-loads` on the final tile |
 | SLVT share | at most 28% a level | tile 0% (`make check-vt-tile`); top not run yet | 0% at both levels | `make check-vt` on the final databases |
 | Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (13.5 mW); top not signed off yet | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW)[^sram] | whole `signoff run` at each level |
-| Router violations | none | tile 0; top 0 after its ECO stage (1 after its detailed route) | 0 at both levels | flow reports, sign-off routing |
+| Router violations | none | tile 0; top 0 after its ECO and slew stages (1 after its detailed route) | 0 at both levels | flow reports, sign-off routing |
 | DRC and LVS | pass | tile pass; top not run yet | pass at both levels (the top's DRC on 126 of 630 windows; three more draws passed too, 227 windows in all) | sign-off drc, lvs |
 | Scan chains | at most 1,200 flip-flops | not run yet | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | floorplan check, `make scan-shift` |
 
@@ -74,7 +74,9 @@ violations, but on the extracted wires setup at SS is -54.9 ps (a path
 inside the ring `u_ring2` with a late launch branch of the clock tree, then
 the LMS error filter's sums at -6.7 ps) and hold at FF -2.1 ps. The skew
 stage's repair of these paths was not applied, since the route of its
-changed nets stayed at 33 router violations. The top starts from 60.1% of
+changed nets stayed at 33 router violations. Two rounds of the slew stage then
+brought hold to +5.4 ps and left one slew violation, with 0 router
+violations and setup unchanged; its third round did not finish. The top starts from 60.1% of
 its placeable area, where the frozen outline was sized for 52%, and reached
 70.7% at global route, over the 62.4% ceiling of `make check-utilization`.
 Releases 1.0 to 1.5 are of the earlier RTL and are declared below as
