@@ -1,4 +1,5 @@
-# nlc_top slew repair of the top's own pins on the routed database
+# nlc_top repair of slew, load capacitance and setup on the routed database,
+# by sizing the cells, with buffers only where no size meets the slew limit
 source flow/nlc_top/load.tcl
 source flow/nlc_top/eco_procs.tcl
 source flow/nlc_top/reroute_procs.tcl
@@ -29,6 +30,101 @@ proc cell_area {name} {
   return [expr {[$master getWidth] * [$master getHeight]}]
 }
 
+# The other sizes of a combinational cell's function, smallest first, in the
+# kit's library of the top's threshold voltage. Registers, clock gates, hold
+# buffers and the sizes that the design leaves out (xp, x1p) have none.
+proc other_sizes {master} {
+  if {![regexp {^(.*?)x(p?[0-9]+f?)_ASAP7_75t_L$} $master -> base]
+      || [regexp {^(SDF|DFF|ICG|HB|TAP|FILL|DECAP|TIE)} $master]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_L] {
+    set size [get_name $cell]
+    if {$size ne $master && [regexp "^${base}x\[0-9\]+f?_ASAP7_75t_L\$" $size]} {
+      lappend sizes [list $size [cell_area $size]]
+    }
+  }
+  return [lmap size [lsort -real -index 1 [lsort -unique $sizes]] {lindex $size 0}]
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Setup by sizing on the routed wires
+# A resized cell keeps its nets' extracted parasitics in the analysis, and
+# its wires move only at its own pins when the nets are routed again, so
+# the estimate holds after the route. On the release 17 layout the cells of
+# the four failing paths were sized for drive against the placement
+# estimates, which the routed wires exceed: u_ring2's ring_word[18] path
+# lost 121.3 ps in one AO21x1 driving 57 um of wire. Each step takes the
+# worst endpoint under the margin, tries every other size of each cell on
+# its worst path, and keeps the one change that gains it the most, provided
+# the design's worst setup slack does not fall and no slew or capacitance
+# violation is added. The clock tree's cells keep their sizes: a clock
+# buffer moves the clock of every register below it, which a step that
+# judges one endpoint does not weigh. An endpoint that no change improves by
+# 0.5 ps is left as it is. Returns the steps taken, one line each.
+proc setup_sizing {margin max_steps} {
+  set steps {}
+  set stuck [dict create]
+  while {[llength $steps] < $max_steps} {
+    set chosen ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                    -sort_by_slack -slack_max $margin] {
+      if {![dict exists $stuck [get_full_name [get_property $path endpoint]]]} {
+        set chosen $path
+        break
+      }
+    }
+    if {$chosen eq ""} break
+    # The path's pins are read first: a path object goes stale with the
+    # next timing query.
+    set endpoint [get_property $chosen endpoint]
+    set cells {}
+    foreach point [get_property $chosen points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {![[$inst getMaster] isBlock] && $net ne "NULL" && [$net getSigType] ne "CLOCK"
+          && [other_sizes [[$inst getMaster] getName]] ne {}} {
+        lappend cells $inst
+      }
+    }
+    set start_slack [get_property $endpoint slack_max]
+    set start_worst [sta::worst_slack -max]
+    set start_violations [electrical_violations]
+    set best ""
+    set best_slack [expr {$start_slack + 0.5}]
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      foreach size [other_sizes $master] {
+        replace_cell [$inst getName] $size
+        set slack [get_property $endpoint slack_max]
+        if {$slack > $best_slack && [sta::worst_slack -max] >= $start_worst - 0.01
+            && [electrical_violations] <= $start_violations} {
+          set best [list $inst $master $size]
+          set best_slack $slack
+        }
+        replace_cell [$inst getName] $master
+      }
+    }
+    if {$best eq ""} {
+      dict set stuck [get_full_name $endpoint] 1
+      puts [format "Setup: %s left at %.1f ps" [get_full_name $endpoint] $start_slack]
+      continue
+    }
+    lassign $best inst master size
+    replace_cell [$inst getName] $size
+    lappend steps [format "%s %s -> %s, %s %.1f -> %.1f ps" [$inst getName] $master $size \
+      [get_full_name $endpoint] $start_slack $best_slack]
+    puts "Setup: [lindex $steps end]"
+  }
+  return $steps
+}
+
 # parasitics of the routed wires
 read_spef -corner slow $build/5_4_skew.spef
 read_spef -corner fast $build/5_4_skew.spef
@@ -37,9 +133,10 @@ set outcomes {}
 
 # Rounds of repair
 # The reroute of the changed nets moves the wires of their neighbours, which
-# can take a net that was just under the limit over it (place5668 in the
+# can take a net that was just under a limit over it (place5668 in the
 # first sign-off of this stage, 1.8 ps over). So the stage repeats the
-# repair on the new extraction, at most three rounds, until no pin is over.
+# repair on the new extraction, at most three rounds, until no pin is over
+# a limit and setup is met.
 foreach round {1 2 3} {
   set suffix [expr {$round == 1 ? "" : "_$round"}]
   est::set_parasitics_src placement
@@ -47,36 +144,59 @@ foreach round {1 2 3} {
   step_done "round $round parasitics"
 
   lassign [timing_misses] setup_before hold_before slew_before
-  set before [format "setup %.1f ps, hold %.1f ps, %d slew violations" $setup_before $hold_before $slew_before]
+  set cap_before [sta::max_capacitance_violation_count]
+  set before [format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup_before $hold_before $slew_before $cap_before]
   puts "Slew round $round input: $before, $input_violations router violations"
   lassign [routed_state] routed_cells routed_nets
 
-  # nets over the limit
-  # A pin over the limit names its own net, or for an output pin the net that
-  # it drives, since a driver's output slew follows the load that it sees.
-  report_check_types -max_slew -violators > $reports/5_5_slew_input$suffix.txt
+  # nets over the limits
+  # A pin over the slew limit names its own net, or for an output pin the net
+  # that it drives, since a driver's output slew follows the load that it
+  # sees. A pin over its capacitance limit is the driver of its net.
+  report_check_types -max_slew -max_capacitance -violators > $reports/5_5_slew_input$suffix.txt
   set file [open $reports/5_5_slew_input$suffix.txt]
   set text [read $file]
   close $file
   set repair_nets [dict create]
+  set load_nets [dict create]
+  set slew_nets 0
   set limit Inf
+  set section ""
   foreach line [split $text \n] {
+    if {$line in {"max slew" "max capacitance" "max fanout"}} {
+      set section $line
+      continue
+    }
     if {![regexp {^(\S+)\s+([0-9.]+)\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name pin_limit]} continue
     set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {$section eq "max slew"} {
+      if {![dict exists $repair_nets [$net getName]]} {
+        incr slew_nets
+      }
+      set limit [expr {min($limit, $pin_limit)}]
+    } elseif {$section eq "max capacitance"} {
+      dict set load_nets [$net getName] 1
+    } else {
+      error "5_5_slew_input$suffix.txt: violation outside the slew and capacitance sections: $line"
+    }
     dict set repair_nets [$net getName] $net
-    set limit [expr {min($limit, $pin_limit)}]
   }
-  if {[dict size $repair_nets] != $slew_before} {
-    puts "Slew: [dict size $repair_nets] nets behind $slew_before pins over the limit"
+  if {$slew_nets != $slew_before} {
+    puts "Slew: $slew_nets nets behind $slew_before pins over the limit"
+  }
+  if {[dict size $load_nets] != $cap_before} {
+    error "5_5_slew_input$suffix.txt names [dict size $load_nets] drivers over their capacitance limit, the analysis $cap_before"
   }
 
   # driver sizes
   # Most of the slew on these nets is the driver's own transition into the
   # routed load, so each driver takes the smallest size of its function that
-  # brings the net's cell pins within 90% of the limit, which keeps the wires
-  # of every other net as they are. The 10% covers the reroute of the resized
-  # pins.
-  set target [expr {0.9 * $limit}]
+  # brings the net's cell pins within 90% of the slew limit and, for a driver
+  # over its capacitance limit, takes it under that limit, which keeps the
+  # wires of every other net as they are. The 10% covers the reroute of the
+  # resized pins.
+  set target [expr {$limit == Inf ? Inf : 0.9 * $limit}]
   set resized 0
   set unsolved {}
   foreach name [dict keys $repair_nets] {
@@ -101,9 +221,11 @@ foreach round {1 2 3} {
       }
     }
     set chosen ""
+    set load_violations [sta::max_capacitance_violation_count]
     foreach size [lsort -integer -index 1 [lsort -unique $sizes]] {
       replace_cell [$inst getName] [lindex $size 0]
-      if {[net_worst_slew $net] <= $target} {
+      if {[net_worst_slew $net] <= $target
+          && (![dict exists $load_nets $name] || [sta::max_capacitance_violation_count] < $load_violations)} {
         set chosen [lindex $size 0]
         break
       }
@@ -133,6 +255,11 @@ foreach round {1 2 3} {
     puts [format "Slew: %s buffered, worst %.1f ps -> %.1f ps (estimate)" $name $slew_before [net_worst_slew $net]]
   }
   step_done "round $round slew repair"
+
+  # setup, with 10 ps of margin for the route of the resized cells' pins
+  set sized [setup_sizing 10 100]
+  puts "Setup: [llength $sized] cells resized"
+  step_done "round $round setup sizing"
 
   # hold, both modes
   # The worst hold at FF on the input is +1.1 ps, 6.6 ps below the estimate of
@@ -178,13 +305,14 @@ foreach round {1 2 3} {
     define_process_corner -ext_model_index 0 X
   }
   lassign [extract_stage 5_5_slew] setup_after hold_after slew_after
-  set result [format "Slew round %d result: %s before, setup %.1f ps, hold %.1f ps, %d slew violations after" \
-    $round $before $setup_after $hold_after $slew_after]
+  set cap_after [sta::max_capacitance_violation_count]
+  set result [format "Slew round %d result: %s before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations after" \
+    $round $before $setup_after $hold_after $slew_after $cap_after]
   puts $result
   lappend outcomes $result
   write_summary $reports/5_5_slew_summary.txt $outcomes
   write_stage_reports 5_5_slew
   step_done "round $round reports"
-  if {$slew_after == 0} break
+  if {$slew_after == 0 && $cap_after == 0 && $setup_after >= 0} break
   set input_violations $violations
 }
