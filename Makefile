@@ -21,6 +21,7 @@ include flow/nlc_tile/backend.mk
 -include flow/nlc_top/flow.mk
 -include flow/nlc_top/backend.mk
 -include flow/nlc_top/reroute.mk
+-include flow/nlc_top/trim.mk
 include flow/scripts/route_rounds.mk
 include scripts/checks.mk
 include scripts/scan_shift/scan_shift.mk

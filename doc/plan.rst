@@ -421,11 +421,21 @@ output slew is its own transition into the routed load. The last stage on
 the routed top gives the driver of each net over the limit the smallest
 size of its function that brings the net's cell pins within 90% of it,
 and routes only the nets that it changed
-(``runs/2026-12-27-top-slew-stage.rst``). That route moves the wires around
-the changed nets, which can take a net just under the limit over it, so the
-stage repeats its repair on its own new extraction, for at most three
-rounds, until no pin of the top is over the limit
-(``runs/2026-12-27-top-slew-rounds.rst``).
+(``runs/2026-12-27-top-slew-stage.rst``). A driver over its capacitance
+limit is sized in the same way. The same stage then repairs setup by sizing
+alone: a resized cell keeps its nets' extracted parasitics, so each step
+tries every other size of the cells on the worst path under a 10 ps margin
+and keeps the change that gains that endpoint the most without lowering the
+design's worst slack. That route moves the wires around the changed nets,
+which can take a net just under a limit over it, so the stage repeats its
+repair on its own new extraction, for at most three rounds, until no pin of
+the top is over a limit and setup is met
+(``runs/2026-12-27-top-slew-rounds.rst``). In the spine's east part, beside
+the LMS error filter, the route of a few changed nets can stop on a pin
+without an access point and then leave violations, so a last stage sizes
+the cells that are still short in place: it takes only sizes that fit in
+the free sites beside the cell, moves no other cell, and routes the nets of
+the resized cells (``runs/2026-12-28-release-18.rst``).
 
 Size of the top's own logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 source flow/nlc_top/load.tcl
 define_scenes
 set ::clock_tree_built 1
-load_stage 5_5_slew.odb
+load_stage 5_6_trim.odb
 set reports $build/reports
 file mkdir $reports
 

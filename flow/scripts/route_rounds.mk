@@ -7,3 +7,4 @@ $(TOP_BUILD)/5_2_route.odb: $(BUILD)/stamps/route-rounds.sum
 $(TOP_BUILD)/5_3_eco.odb: $(BUILD)/stamps/route-rounds.sum
 $(TOP_BUILD)/5_4_skew.odb: $(BUILD)/stamps/route-rounds.sum
 $(TOP_BUILD)/5_5_slew.odb: $(BUILD)/stamps/route-rounds.sum
+$(TOP_BUILD)/5_6_trim.odb: $(BUILD)/stamps/route-rounds.sum
