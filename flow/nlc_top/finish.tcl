@@ -8,6 +8,101 @@ file mkdir $reports
 
 lassign [placed_area] cell_area row_area cells
 
+# register names of the LMS sums
+# Synthesis maps u_lms's snapshot array (eight words of ACC_BITS) and its
+# two half sums as wide words, so the netlist names them snapshot[0..1][0..95]
+# and half_sum[0][0..51], where the RTL has snapshot[tile][bit] and
+# half_sum[half][bit]. A check that pairs registers by name then compares
+# the wrong ones. Each snapshot register takes its RTL name from the tile
+# pin that its data input reads (u_tileN/lms_snapshot[b]), and each half
+# sum register from the tiles of the snapshots that it adds (tiles 0, 1, 4,
+# 5 for half 0), its bit being its place within that half.
+proc data_sources {inst} {
+  set sources [dict create]
+  set seen [dict create]
+  set queue [list [[$inst findITerm D] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] isBlock] || [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+        dict set sources "[$driver getName]/[[$iterm getMTerm] getName]" 1
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $sources]
+}
+
+proc lms_register_names {} {
+  set block [ord::get_db_block]
+  set half_bits 0
+  set renames {}
+  foreach kind {snapshot half_sum} {
+    foreach inst [$block getInsts] {
+      if {![regexp "^u_lms/$kind\\\\?\\\[(\\d+)\\\\?\\\]\\\\?\\\[(\\d+)\\\\?\\\](.*)\$" [$inst getName] -> word bit suffix]} continue
+      set sources [data_sources $inst]
+      if {$kind eq "snapshot"} {
+        set pins [lsearch -all -inline -regexp $sources {^u_tile[0-7]/lms_snapshot\[[0-9]+\]$}]
+        if {[llength $pins] != 1 || ![regexp {^u_tile([0-7])/lms_snapshot\[([0-9]+)\]$} [lindex $pins 0] -> tile tile_bit]} {
+          error "[$inst getName] reads [llength $pins] tile snapshot pins"
+        }
+        lappend renames $inst "u_lms/snapshot\\\[$tile\\\]\\\[$tile_bit\\\]$suffix"
+        set tile_of([$inst getName]) $tile
+      } else {
+        set tiles {}
+        foreach source $sources {
+          set register [string range $source 0 [expr {[string last / $source] - 1}]]
+          if {[info exists tile_of($register)]} {
+            lappend tiles $tile_of($register)
+          }
+        }
+        set tiles [lsort -unique $tiles]
+        switch -- $tiles {
+          {0 1 4 5} {set half 0}
+          {2 3 6 7} {set half 1}
+          default {error "[$inst getName] adds the snapshots of tiles $tiles"}
+        }
+        set half_bits [expr {max($half_bits, $bit + 1)}]
+        lappend renames $inst [list $half $bit $suffix]
+      }
+    }
+  }
+  # Half sums: the bits of each half stand in order, half 0 first.
+  set width [expr {$half_bits / 2}]
+  set final {}
+  foreach {inst name} $renames {
+    if {[llength $name] == 3} {
+      lassign $name half bit suffix
+      if {$bit < $half * $width || $bit >= ($half + 1) * $width} {
+        error "[$inst getName] adds half $half but stands at bit $bit of $half_bits"
+      }
+      set name "u_lms/half_sum\\\[$half\\\]\\\[[expr {$bit - $half * $width}]\\\]$suffix"
+    }
+    lappend final $inst $name
+  }
+  # two steps, since a new name can be an old one
+  set count 0
+  foreach {inst name} $final {
+    $inst rename "lms_rename_[incr count]"
+  }
+  foreach {inst name} $final {
+    $inst rename $name
+  }
+  puts "LMS register names: [expr {[llength $final] / 2}] registers named as in the RTL"
+  return [expr {[llength $final] / 2}]
+}
+lms_register_names
+
 # fill
 # Only spacer cells go in after routing. Decap cells carry M1 shapes that
 # can break spacing to the wires already there.
