@@ -388,6 +388,24 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 0
      - 3,948.4, 70.7% utilization at global route
+   * - release-18 (tile)
+     - tile of release 17, its sign-off run again
+     - SIGNOFF PASS, the same figures
+     - +16.8 (sign-off)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 3,492.6, 65.1% utilization
+   * - release-18 (top)
+     - release 17's top, slew stage with setup sizing, trim stage, GDS, whole sign-off run
+     - SIGNOFF FAIL (rtl, power, ir, slack, clocks); 0 router violations
+     - +2.4 (final, extracted)
+     - 0
+     - +5.4 (flow); -2.0 in the sign-off
+     - 0
+     - 0
+     - 3,959.4, 70.9% utilization
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -406,5 +424,5 @@ to 424 mV, and the VSS drop of the new grid's analysis to 40 mV, in
 ``top-eco-reroute``), ``nlc_top_skew.png`` (the final top of ``top-skew``), ``nlc_top_slew.png``
 (the final top of ``top-slew-stage``, and byte for byte that of
 ``top-slew-rounds``), ``nlc_tile_release16.png`` (the routed tile of
-``release-16``), ``nlc_top_release17_route.png`` (the top of ``release-17``
+``release-16``), ``nlc_top_release18_trim.png`` (the top of ``release-18`` after its trim stage), ``nlc_top_release17_route.png`` (the top of ``release-17``
 after its detailed route).

@@ -25,10 +25,11 @@ error is now taken from the output's upper band by an error unit in the top,
 a KCMD operation completed before a core reset is answered with its own
 result, and B and R responses close with the ready outputs when `axi_rst_n`
 is sampled low. The column "Present RTL" gives what has run on it
-(`runs/2026-12-28-release-17.rst`, after the first run in
-`runs/2026-12-28-release-16.rst`): the bench, coverage and mutants of a CI
-run, syntheses, the tile laid out and signed off, and the top laid out
-through its ECO, skew and slew stages, without a sign-off. The column "Release
+(`runs/2026-12-28-release-18.rst`, on the layout of
+`runs/2026-12-28-release-17.rst`): the bench, coverage and mutants of a CI
+run, syntheses, the tile laid out and signed off, and the top laid out to
+GDS with a whole sign-off run that fails ("SIGNOFF FAIL nlc_top (not signed
+off): 24 passed; failed: rtl, power, ir, slack, clocks"). The column "Release
 1.4" is the earlier RTL, signed off as described below: `make signoff` in a
 clone of `9f0f74b` with the locked limits beside it gave "SIGNOFF PASS
 nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed off): 28 passed;
@@ -46,17 +47,17 @@ same on the same layout.
 | Top's own cells | planned 19,836 (first estimate 13,000) | 23,426 in synthesis | 19,819 in the sign-off's count | top synthesis |
 | Die | 2:1, fixed at RTL freeze | 340.74 x 170.37 um, the tile's goals pass | 340.74 x 170.37 um, goals pass at both levels | outline, fixed at RTL freeze (`054e06b`) |
 | Tile utilization | 60% | 59.2% at the floorplan, 65.1% final in the tile's sign-off | 65.6% final (ceiling 72%) | `make check-utilization` |
-| Top utilization of placeable area | 52% | 60.1% at the floorplan (check 59% +-2), 64.5% placed, 68.8% after the clock tree, 70.7% at global route | 61.9% final (ceiling 62.4%) | `make check-utilization` |
-| Setup at SS, 941 ps | met in both modes | tile +16.8 ps func, +7,533 ps shift; top -54.9 ps func on its routed wires after the ECO and slew stages, not signed off[^sram] | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
-| Hold at FF | met in both modes | tile +5.7 ps func, +5.7 ps shift; top +5.4 ps on its routed wires after the slew stage (-2.1 ps after the ECO stage), not signed off[^sram] | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
-| Port skew of core_clk | 47.05 ps | tile 16.2 ps; top not signed off yet | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF[^sram] | sign-off clocks |
-| Slew | 320 ps | tile passes (sign-off electrical); top not signed off yet | top's pins: none over at any corner (worst 318.8 ps at SS); inside the tiles 1,308 pins at SS, worst 942.8 ps (`make flat-slew`) | sign-off electrical; `make flat-slew` |
+| Top utilization of placeable area | 52% | 60.1% at the floorplan (check 59% +-2), 64.5% placed, 70.7% at global route, 69.8% final in `make check-utilization` (FAIL) | 61.9% final (ceiling 62.4%) | `make check-utilization` |
+| Setup at SS, 941 ps | met in both modes | tile +16.8 ps func, +7,533 ps shift; top +2.4 ps func in its sign-off run and flat (`make flat-timing`)[^sram] | tile +16.5 ps func, +7,429 ps shift; top +16.4 ps func, +6,562 ps shift; flat +16.4 ps (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Hold at FF | met in both modes | tile +5.7 ps func, +5.7 ps shift; top -2.0 ps at two AXI address registers in its sign-off run and flat, +5.4 ps in the flow's own analysis[^sram] | tile +8.9 ps func, +8.8 ps shift; top +5.9 ps func, +5.9 ps shift; flat +5.9 ps in both modes (FLAT PASS)[^sram] | whole `signoff run` at each level; `make flat-timing` |
+| Port skew of core_clk | 47.05 ps | tile 16.2 ps; top 51.5 ps at SS (2 of 453 port registers over, sign-off clocks FAIL) | 36.2 ps at SS, 29.8 ps at TT, 27.6 ps at FF[^sram] | sign-off clocks |
+| Slew | 320 ps | tile passes (sign-off electrical); top's pins pass at every corner (sign-off electrical); inside the tiles 1,368 pins at SS, worst 901.8 ps (`make flat-slew`); clock pins at TT 79.0 ps against the command's 60 ps (2 pins) | top's pins: none over at any corner (worst 318.8 ps at SS); inside the tiles 1,308 pins at SS, worst 942.8 ps (`make flat-slew`) | sign-off electrical; `make flat-slew` |
 | Data path register loads, tile | at most 16 | 16, none over (`make check-loads` on the release-17 tile) | 16 | `make check-loads` on the final tile |
-| SLVT share | at most 28% a level | tile 0% (`make check-vt-tile`); top not run yet | 0% at both levels | `make check-vt` on the final databases |
-| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (13.5 mW); top not signed off yet | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW)[^sram] | whole `signoff run` at each level |
-| Router violations | none | tile 0; top 0 after its ECO and slew stages (1 after its detailed route) | 0 at both levels | flow reports, sign-off routing |
-| DRC and LVS | pass | tile pass; top not run yet | pass at both levels (the top's DRC on 126 of 630 windows; three more draws passed too, 227 windows in all) | sign-off drc, lvs |
-| Scan chains | at most 1,200 flip-flops | not run yet | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | floorplan check, `make scan-shift` |
+| SLVT share | at most 28% a level | 0% at both levels (`make check-vt`) | 0% at both levels | `make check-vt` on the final databases |
+| Static IR drop | 3% a rail (1.0% tile, 2.0% top) | tile 0.27% (13.5 mW); top not judged: the command refuses the locked ring SRAM `macro_mw` of 0.0 | tile 0.27% (14.8 mW); top 2.91% VDD, 4.94% VSS (233.0 mW)[^sram] | whole `signoff run` at each level |
+| Router violations | none | tile 0; top 0 after its ECO, slew and trim stages (1 after its detailed route), sign-off routing passes | 0 at both levels | flow reports, sign-off routing |
+| DRC and LVS | pass | pass at both levels (the top's DRC on the command's draw of windows) | pass at both levels (the top's DRC on 126 of 630 windows; three more draws passed too, 227 windows in all) | sign-off drc, lvs |
+| Scan chains | at most 1,200 flip-flops | tile 4 x 546 at most, top 40 chains of 405 to 600; `make scan-shift` passes on both final netlists | tile 4 x 562 at most, top 40 chains of 405 to 562; shift passes on both final netlists | floorplan check, `make scan-shift` |
 
 [^sram]: Estimate for the top. The top's timing, flat runs included, is
     analysed with the SRAMs' typical-only views and a 10% derate, and its IR
@@ -65,20 +66,40 @@ same on the same layout.
 ## Status
 
 The design is not signed off. On the present RTL the tile is signed off
-("SIGNOFF PASS nlc_tile: 27 passed", twice, with the same figures:
-`runs/2026-12-28-release-16.rst`, `runs/2026-12-28-release-17.rst`). The
-top has no sign-off, flat timing or own checks on this RTL yet. Its last
-layout run (`runs/2026-12-28-release-17.rst`) reached global route with 0
-overflow and +3.2 ps setup, and its ECO stage routed it to 0 router
-violations, but on the extracted wires setup at SS is -54.9 ps (a path
-inside the ring `u_ring2` with a late launch branch of the clock tree, then
-the LMS error filter's sums at -6.7 ps) and hold at FF -2.1 ps. The skew
-stage's repair of these paths was not applied, since the route of its
-changed nets stayed at 33 router violations. Two rounds of the slew stage then
-brought hold to +5.4 ps and left one slew violation, with 0 router
-violations and setup unchanged; its third round did not finish. The top starts from 60.1% of
-its placeable area, where the frozen outline was sized for 52%, and reached
-70.7% at global route, over the 62.4% ceiling of `make check-utilization`.
+("SIGNOFF PASS nlc_tile: 27 passed", three times with the same figures:
+`runs/2026-12-28-release-16.rst`, `runs/2026-12-28-release-17.rst`,
+`runs/2026-12-28-release-18.rst`). The top's layout
+(`runs/2026-12-28-release-18.rst`) has 0 router violations, and its whole
+sign-off run gave "SIGNOFF FAIL nlc_top (not signed off): 24 passed; failed:
+rtl, power, ir, slack, clocks". Setup passes at +2.4 ps, after the slew
+stage's sizing on the routed wires and the trim stage's sizing in place;
+routing, DRC, LVS, equivalence, gate simulation and electrical pass. The
+misses, each in `signoff/pending`:
+
+- Hold at FF: -2.0 ps at two AXI address registers from `s_axi_awaddr`,
+  against the sign-off's reference of the input delay to an early port
+  register's clock; the flow's own analysis reads +5.4 ps there.
+- Port skew of `core_clk`: 51.5 ps against 47.05 ps (two ring output
+  registers), and clock-pin slew at TT: 79.0 ps against 60 ps (two pins).
+- RTL match: synthesis names `u_lms`'s snapshot array and half sums as wide
+  words, so the check paired 50 registers of different tiles by name; the
+  outputs, clocks and resets were proved equal. The final stage now gives
+  those registers their RTL names, and the check alone (`--only rtl`)
+  passed on the renamed database (4 of 18,606 points on random cycles, not
+  proved); the whole sign-off has not run on it.
+- Power and IR drop: tool: the command refuses the locked limits' ring SRAM
+  `macro_mw` of 0.0 ("must be a macro of the layout, with a power above
+  zero"), so neither was judged on this layout. The last figures are
+  release 1.5's, below.
+
+Own checks on the same databases: `make flat-timing` fails on the same hold
+(-2.0 ps; setup +2.4 ps), `make flat-slew` fails (1,368 tile pins at SS),
+`make check-utilization` fails for the top (69.8% against the 62.4%
+ceiling; the top starts from 60.1% of its placeable area, where the frozen
+outline was sized for 52%), and scan shift, xcheck, check-vt, check-loads
+and check-scan-paths pass. The top's databases up to its skew stage are
+those of release 17, kept under stamps whose inputs changed only in a
+comment or a failure path; the record says how each was checked.
 Releases 1.0 to 1.5 are of the earlier RTL and are declared below as
 releases that are not signed off.
 
@@ -331,6 +352,12 @@ checks, each with a run on a bad input that must fail:
 - The tile's view sets no transition limit at its input pins, so the
   top's sign-off passes slew at the tile pins unseen. `make flat-slew`
   counts them in the flat run (1,308 pins at SS on release 1.4).
+- The slew stage's second round and the skew stage of release 17 each
+  changed a few cells beside the LMS error filter in the spine's east part,
+  and both routes stopped on DRT-1231 at `u_lms_error/_3613_/A` and ended
+  at 98 and 33 router violations; the trim stage, which moves no cell, then
+  routed its 6 cells to 0 (`runs/2026-12-28-release-18.rst`). Its setup
+  margin is small: +2.7 ps estimated, +2.4 ps routed.
 - The slew stage sizes only the drivers of nets over the limit, so a net
   just under it can go over when the nets around it are routed again, as
   `place5668` did by 1.8 ps in release 1.3. The stage then repairs again on
@@ -388,7 +415,7 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make tile-place` | the tile through detailed placement (`build/nlc_tile/3_place.odb`) |
 | `make tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, fill and GDS |
-| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-skew`, `top-slew`, `top-final` | the top's clock trees, routing, the three stages on the routed database (the ECO stage's repair and new route of the data nets, the clock corrections, then the slew repair by driver sizes, each of the last two with a route of the changed nets), fill and GDS |
+| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-skew`, `top-slew`, `top-trim`, `top-final` | the top's clock trees, routing, the four stages on the routed database (the ECO stage's repair and new route of the data nets, the clock corrections, the slew, capacitance and setup repair by sizing, then the sizing in place of the last misses, each of the last three with a route of the changed nets), fill, the RTL names of the LMS sum registers, and GDS |
 | `make top-place` | the top through detailed placement (`build/nlc_top/3_place.odb`) |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile and then the top, the own checks and the hand-off views (`scripts/signoff.sh`); it writes `runs/signoff.csv` |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
