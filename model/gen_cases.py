@@ -41,6 +41,14 @@ def ctrl(correct=0, adapt=0, step=0):
     return (CORRECT if correct else 0) | (ADAPT if adapt else 0) | (step << 8)
 
 
+# EFILT from the five section values a_k, each a multiple of 1/4
+def efilt(*sections):
+    value = 0
+    for k, a in enumerate(sections):
+        value |= (int(round(4 * a)) & 0x1F) << (5 * k)
+    return value
+
+
 def q23(value):
     if isinstance(value, int):
         return value
@@ -69,16 +77,21 @@ class TwoTone:
     """Two carriers and noise through a mildly nonlinear front end."""
 
     def __init__(self, seed, tones=((0.33, 0.0173), (0.29, 0.0611)), noise=0.012,
-                 second=0.045, third=-0.06, memory=0.02):
+                 second=0.045, third=-0.06, memory=0.02, phases=None):
         self.rng = random.Random(seed)
         self.tones = [(amplitude, frequency, self.rng.uniform(0, 2 * math.pi))
                       for amplitude, frequency in tones]
+        if phases is not None:
+            self.tones = [(amplitude, frequency, phase)
+                          for (amplitude, frequency, _), phase in zip(self.tones, phases)]
         self.noise = noise
         self.second = second
         self.third = third
         self.memory = memory
         self.n = 0
         self.previous = 0.0
+        self.clean = []
+        self.sent = []
 
     def __call__(self):
         samples = []
@@ -89,6 +102,8 @@ class TwoTone:
             self.previous = s
             self.n += 1
             samples.append(clip12(round(x * 2048)))
+            self.clean.append(s * 2048)
+            self.sent.append(samples[-1])
         return samples
 
 
@@ -1533,14 +1548,18 @@ def run_random():
 
 
 # adaptation
-# The first part is a clean input, on which every coefficient must stay near
-# zero. The second adds a known second- and third-order distortion, whose
-# coefficients the terms x^2 and x^3 must find. Both tolerances are the
-# interface's (LMS adaptation), so a miss stops the generator.
+# Each case starts from zero coefficients and must meet the interface's
+# tolerances (LMS adaptation), so a miss stops the generator. The first two
+# keep the wanted signal low in the band under the reset filter. The last two
+# put it at 0.16 to 0.33, where the filter's zeros must move onto it.
 CLEAN_TOLERANCE = 0.01
 DISTORTION = (0.05, 0.05)
 DISTORTION_TOLERANCE = 0.0125
 DISTORTION_SETTLED = 30
+CASE_PHASES = (3.1028, 3.0307)
+FILTER_LOW = (2, 2, 2, 2, 2)
+FILTER_CLEAN = (1, 1, 0.25, 0.25, 2)
+FILTER_DISTORTED = (0.5, 0.5, -1, -1, 2)
 
 
 def read_coefficients(run, count):
@@ -1548,42 +1567,77 @@ def read_coefficients(run, count):
     return [value / float(1 << 23) for value in word.coefficients[:count]]
 
 
+def adapt_case(run, name, source, terms, step, epochs, filter_sections, targets):
+    run.stream(source)
+    run.write(nlc.ADDR_EFILT, efilt(*filter_sections))
+    run.program_terms(terms)
+    run.kernel_write(0, kernel([0.0] * 8, [16, 16, 16, 16], (1 << len(terms)) - 1))
+    run.write(ADDR_CTRL, ctrl(correct=1, adapt=1, step=step))
+    for epoch in range(1, epochs + 1):
+        run.next_event("commit", limit=1100)
+        if epoch % 10 and epoch != DISTORTION_SETTLED:
+            continue
+        values = read_coefficients(run, len(terms))
+        print("%s epoch %2d: %s" % (name, epoch, " ".join("%+.5f" % v for v in values)))
+        if targets is None:
+            if max(abs(value) for value in values) > CLEAN_TOLERANCE:
+                raise RuntimeError("%s: coefficients %s after %d epochs on a clean input"
+                                   % (name, values, epoch))
+        elif epoch >= DISTORTION_SETTLED:
+            for value, target in zip(values, targets):
+                if abs(value - target) > DISTORTION_TOLERANCE:
+                    raise RuntimeError("%s: coefficient %.5f after %d epochs, distortion %.3f"
+                                       % (name, value, epoch, target))
+
+
+# rms distance from the clean signal, of the input and of the output, over
+# the next count words; each output word is matched to the input word that
+# it stays closest to, searched over the last 40 words sent
+def distances(run, source, count):
+    outputs = []
+    run.watch = lambda out: outputs.append(out["chan_data"]) if out["chan_valid"] else None
+    first = len(source.sent) // nlc.PHASES
+    run.step(count)
+    run.watch = None
+    samples = [nlc.to_signed(data >> (14 * p), 14) for data in outputs for p in range(nlc.PHASES)]
+
+    def offset_error(start):
+        return sum(abs(y - source.sent[start + i]) for i, y in enumerate(samples[:256]))
+
+    start = min(range(nlc.PHASES * (first - 40), nlc.PHASES * first + 1, nlc.PHASES), key=offset_error)
+    inputs = [source.sent[start + i] - source.clean[start + i] for i in range(len(samples))]
+    corrected = [y - source.clean[start + i] for i, y in enumerate(samples)]
+
+    def rms(values):
+        return math.sqrt(sum(v * v for v in values) / len(values))
+
+    return rms(inputs), rms(corrected)
+
+
 def run_adapt():
     run = Run("adapt", phase=1, seed=131)
-    run.stream(TwoTone(132, tones=((0.3, 0.0123), (0.3, 0.0377)), noise=0.0,
-                       second=0.0, third=0.0, memory=0.0), full_rate)
     run.boot()
-    run.program_terms([
-        term(0, 0),
-        term(0, 0, 0, 1),
-        term(1, 1, 0, 1),
-        term(2, 2, 2, 1),
-    ])
-    run.kernel_write(0, kernel([0.0] * 8, [16, 16, 16, 16], 0x0F))
-    run.write(ADDR_CTRL, ctrl(correct=1, adapt=1, step=5))
-    for epoch in range(1, 61):
-        run.next_event("commit", limit=1100)
-        if epoch % 10 == 0:
-            values = read_coefficients(run, 4)
-            worst = max(abs(value) for value in values)
-            print("adapt clean epoch %2d: %s" % (epoch, " ".join("%+.5f" % v for v in values)))
-            if worst > CLEAN_TOLERANCE:
-                raise RuntimeError("adapt: coefficient %.5f after %d epochs on a clean input" % (worst, epoch))
-
-    run.stream(TwoTone(133, tones=((0.35, 0.12), (0.35, 0.15)), noise=0.0,
-                       second=DISTORTION[0], third=DISTORTION[1], memory=0.0))
-    run.write(ADDR_CTRL, ctrl(correct=1, adapt=1, step=0))
-    run.kernel_write(0, kernel([0.0] * 8, [16, 16, 16, 16], 0x03))
-    for epoch in range(1, 41):
-        run.next_event("commit", limit=1100)
-        if epoch % 10 == 0:
-            values = read_coefficients(run, 2)
-            print("adapt distorted epoch %2d: %s" % (epoch, " ".join("%+.5f" % v for v in values)))
-            if epoch >= DISTORTION_SETTLED:
-                for value, target in zip(values, DISTORTION):
-                    if abs(value - target) > DISTORTION_TOLERANCE:
-                        raise RuntimeError("adapt: coefficient %.5f after %d epochs, distortion %.3f"
-                                           % (value, epoch, target))
+    adapt_case(run, "adapt clean",
+               TwoTone(132, tones=((0.3, 0.0123), (0.3, 0.0377)), noise=0.0,
+                       second=0.0, third=0.0, memory=0.0),
+               [term(0, 0), term(0, 0, 0, 1), term(1, 1, 0, 1), term(2, 2, 2, 1)],
+               5, 60, FILTER_LOW, None)
+    adapt_case(run, "adapt distorted",
+               TwoTone(133, tones=((0.35, 0.12), (0.35, 0.15)), noise=0.0,
+                       second=DISTORTION[0], third=DISTORTION[1], memory=0.0),
+               [term(0, 0), term(0, 0, 0, 1)], 0, 40, FILTER_LOW, DISTORTION)
+    adapt_case(run, "band clean",
+               TwoTone(138, tones=((0.35, 0.16), (0.35, 0.23)), noise=0.0,
+                       second=0.0, third=0.0, memory=0.0, phases=CASE_PHASES),
+               [term(0, 0), term(0, 0, 0, 1)], 0, 60, FILTER_CLEAN, None)
+    source = TwoTone(139, tones=((0.35, 0.21), (0.35, 0.33)), noise=0.0,
+                     second=DISTORTION[0], third=DISTORTION[1], memory=0.0, phases=CASE_PHASES)
+    adapt_case(run, "band distorted", source, [term(0, 0), term(0, 0, 0, 1)], 0, 60,
+               FILTER_DISTORTED, DISTORTION)
+    before, after = distances(run, source, 1024)
+    print("band distorted: input %.1f LSB rms from the clean signal, output %.1f" % (before, after))
+    if after >= before:
+        raise RuntimeError("band: output %.1f LSB rms from the clean signal, input %.1f" % (after, before))
     run.step(20)
     return run
 
@@ -1667,11 +1721,15 @@ edges that are also ``axi_clk`` edges.
      - Random AXI traffic, gain changes, valid patterns and resets.
    * - ``adapt``
      - 1
-     - Adaptation on a clean two-tone input for 60 epochs (every coefficient
-       stays near zero), then on two tones with a known second- and
-       third-order distortion for 40 epochs (the coefficients of x^2 and x^3
-       find it). The generator stops when a coefficient read misses the
-       interface's tolerance.
+     - Four adaptation cases of the interface, 40 or 60 epochs each. Two keep
+       the wanted signal low in the band under the reset error filter: a
+       clean two-tone input (every coefficient stays near zero), then two
+       tones with a known second- and third-order distortion (the
+       coefficients of x^2 and x^3 find it). Two put it at 0.16 and 0.23,
+       then at 0.21 and 0.33 cycles a sample, with the error filter's zeros
+       set on it (``EFILT``), and the distorted one also checks that the
+       output ends closer to the clean signal than the input. The generator
+       stops when a coefficient read misses the interface's tolerance.
 """
 
 

@@ -26,11 +26,22 @@ TOP_STAGES = (0, 1, 2) + tuple(range(14, 27))
 TILE_STAGES = tuple(range(3, 14)) + (27,)
 LAST_STAGE = 27
 
-# LMS error: one word in 16, tenth difference of the output modulo 2^16
+# LMS error: one word in 16, five filter sections on the output scaled by 2^5
 SAMPLE_SPACING = 16
-ERROR_REACH = 5
-ERROR_TAPS = (-1, 10, -45, 120, -210, 252, -210, 120, -45, 10, -1)
+ERROR_SECTIONS = 5
+ERROR_REACH = ERROR_SECTIONS
+ERROR_FRACTION = 5
+ERROR_A_LIMIT = 8
+EFILT_RESET = sum(8 << (5 * k) for k in range(ERROR_SECTIONS))
 DITHER_SEED = 0xACE1
+
+
+def filter_sections(efilt):
+    sections = []
+    for k in range(ERROR_SECTIONS):
+        a = to_signed(efilt >> (5 * k), 5)
+        sections.append(max(-ERROR_A_LIMIT, min(ERROR_A_LIMIT, a)))
+    return sections
 
 
 def dither_step(state):
@@ -41,6 +52,7 @@ def dither_step(state):
 ADDR_ID = 0x000
 ADDR_CTRL = 0x004
 ADDR_STATUS = 0x008
+ADDR_EFILT = 0x00C
 ADDR_TERM = 0x010
 ADDR_KCOEF = 0x040
 ADDR_KLAG = 0x060
@@ -48,6 +60,7 @@ ADDR_KEN = 0x070
 ADDR_KCMD = 0x080
 
 CTRL_MASK = 0x00001F03
+EFILT_MASK = 0x01FFFFFF
 TERM_MASK = 0x011F1F1F
 KCMD_MASK = 0x0000013F
 
@@ -140,6 +153,7 @@ class Operation:
 def axi_reset_values(old=None):
     state = {
         "ctrl": 0,
+        "efilt": EFILT_RESET,
         "term": [0] * MAX_TERMS,
         "kcoef": [0] * MAX_TERMS,
         "klag": [0] * NUM_RINGS,
@@ -306,16 +320,17 @@ class NlcModel:
             self.dither = dither_step(self.dither)
 
         # stage 16 takes the error of a sampled word whose neighbours
-        # arrived in the cycles next to it; phase p gets the dither held
-        # after edge t0+17+p
+        # arrived in the cycles next to it, with the filter setting held
+        # before the edge; phase p gets the dither held after edge t0+17+p
         word = pipe[16]
         if word is not None and word.sampled and pipe[15] is not None and pipe[17] is not None:
             dithers = []
             state = self.dither
             for _ in range(PHASES):
                 state = dither_step(state)
-                dithers.append(to_signed(state, 10))
-            word.deltas = self._error_deltas(pipe[17], word, pipe[15], dithers)
+                dithers.append(to_signed(state, 2))
+            word.deltas = self._error_deltas(pipe[17], word, pipe[15], dithers,
+                                             filter_sections(axi_old["efilt"]))
 
         # stage 25 samples CTRL.ADAPT
         word = pipe[25]
@@ -465,27 +480,34 @@ class NlcModel:
             word.bases = tuple(phase_bases)
         return out
 
-    # sign of the tenth difference of the output around each phase of word,
-    # plus dither, modulo 2^16, times the phase's bases
+    # sign of the filtered output around each phase of word, plus dither,
+    # times the phase's bases
     @staticmethod
-    def _error_deltas(before, word, after, dithers):
+    def _error_deltas(before, word, after, dithers, sections):
         if not word.terms:
             return ()
         if word.unknown or before.unknown or after.unknown:
             return "unknown"
-        samples = []
+        window = []
         for source, phases in ((before, range(PHASES - ERROR_REACH, PHASES)),
                                (word, range(PHASES)),
                                (after, range(ERROR_REACH))):
             for p in phases:
-                samples.append(to_signed(source.out >> (14 * p), 14))
+                window.append(to_signed(source.out >> (14 * p), 14) << ERROR_FRACTION)
+        for k, a in enumerate(sections):
+            last = k == len(sections) - 1
+            filtered = []
+            for i in range(1, len(window) - 1):
+                total = a * window[i] - 4 * (window[i - 1] + window[i + 1]) + 8
+                if last:
+                    total += dithers[i - 1] << 4
+                filtered.append(total >> 4)
+            window = filtered
         deltas = [0] * len(word.terms)
-        for p in range(PHASES):
-            error = sum(tap * samples[p + j] for j, tap in enumerate(ERROR_TAPS))
-            error = (error + dithers[p]) & 0xFFFF
+        for p, error in enumerate(window):
             if error == 0:
                 continue
-            sign = -1 if error & 0x8000 else 1
+            sign = -1 if error < 0 else 1
             for i, b in enumerate(word.bases[p]):
                 deltas[i] += sign * b
         return deltas
@@ -712,6 +734,8 @@ class NlcModel:
         response = OKAY
         if address == ADDR_CTRL:
             new["ctrl"] = merge(old["ctrl"], CTRL_MASK)
+        elif address == ADDR_EFILT:
+            new["efilt"] = merge(old["efilt"], EFILT_MASK)
         elif ADDR_TERM <= address < ADDR_TERM + 4 * MAX_TERMS:
             k = (address - ADDR_TERM) >> 2
             if k < NUM_TERMS:
@@ -759,6 +783,8 @@ class NlcModel:
             return OKAY, ID_VALUE, True
         if address == ADDR_CTRL:
             return OKAY, old["ctrl"], True
+        if address == ADDR_EFILT:
+            return OKAY, old["efilt"], True
         if address == ADDR_STATUS:
             if old["crst"] != 1:
                 return SLVERR, 0, True

@@ -35,6 +35,7 @@ module nlc_axi_regs
   output logic                                        ctrl_correct,
   output logic                                        ctrl_adapt,
   output logic [STEP_BITS-1:0]                        ctrl_step,
+  output logic [ERROR_SECTIONS*ERROR_A_BITS-1:0]      error_filter,
   output logic                                        kernel_request,
   output logic                                        kernel_write,
   output logic [KERNEL_INDEX_BITS-1:0]                kernel_index,
@@ -54,6 +55,7 @@ module nlc_axi_regs
   localparam logic [WORD_ADDR_BITS-1:0] ADDR_ID = 10'h000;
   localparam logic [WORD_ADDR_BITS-1:0] ADDR_CTRL = 10'h001;
   localparam logic [WORD_ADDR_BITS-1:0] ADDR_STATUS = 10'h002;
+  localparam logic [WORD_ADDR_BITS-1:0] ADDR_EFILT = 10'h003;
   localparam logic [WORD_ADDR_BITS-1:0] ADDR_TERM = 10'h004;
   localparam logic [WORD_ADDR_BITS-1:0] ADDR_KCOEF = 10'h010;
   localparam logic [WORD_ADDR_BITS-1:0] ADDR_KLAG = 10'h018;
@@ -61,6 +63,9 @@ module nlc_axi_regs
   localparam logic [WORD_ADDR_BITS-1:0] ADDR_KCMD = 10'h020;
 
   localparam logic [AXI_DATA_BITS-1:0] ID_VALUE = {16'h4E4C, 8'(NUM_TERMS), 8'h01};
+
+  // every section of the error filter at a = 2, the tenth difference
+  localparam logic [ERROR_SECTIONS*ERROR_A_BITS-1:0] EFILT_RESET = {ERROR_SECTIONS{ERROR_A_BITS'(8)}};
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -84,6 +89,7 @@ module nlc_axi_regs
 
   // register images as read
   logic [AXI_DATA_BITS-1:0] ctrl_image;
+  logic [AXI_DATA_BITS-1:0] efilt_image;
   logic [AXI_DATA_BITS-1:0] status_image;
   logic [AXI_DATA_BITS-1:0] kcmd_image;
   logic [AXI_DATA_BITS-1:0] ken_image;
@@ -92,6 +98,7 @@ module nlc_axi_regs
   logic [NUM_RINGS-1:0][AXI_DATA_BITS-1:0] lag_image;
 
   assign ctrl_image = {19'b0, ctrl_step, 6'b0, ctrl_adapt, ctrl_correct};
+  assign efilt_image = AXI_DATA_BITS'(error_filter);
   assign status_image = {10'b0, status_gain, 2'b0, status_index, 7'b0, status_loaded};
   assign kcmd_image = {23'b0, kernel_write, 2'b0, kernel_index};
   assign ken_image = {24'b0, staged_enable};
@@ -130,6 +137,7 @@ module nlc_axi_regs
 
   // write decode
   logic write_ctrl;
+  logic write_efilt;
   logic write_kcmd;
   logic write_ken;
   logic write_mapped;
@@ -138,6 +146,7 @@ module nlc_axi_regs
   logic [NUM_RINGS-1:0] write_lag;
 
   assign write_ctrl = write_address == ADDR_CTRL;
+  assign write_efilt = write_address == ADDR_EFILT;
   assign write_kcmd = write_address == ADDR_KCMD;
   assign write_ken = write_address == ADDR_KEN;
 
@@ -150,10 +159,11 @@ module nlc_axi_regs
     assign write_lag[ring] = write_address == ADDR_KLAG + WORD_ADDR_BITS'(ring);
   end
 
-  assign write_mapped = write_ctrl || write_ken || (|write_term) || (|write_coef) || (|write_lag);
+  assign write_mapped = write_ctrl || write_efilt || write_ken || (|write_term) || (|write_coef) || (|write_lag);
 
   // merged write words
   logic [AXI_DATA_BITS-1:0] ctrl_merged;
+  logic [AXI_DATA_BITS-1:0] efilt_merged;
   logic [AXI_DATA_BITS-1:0] kcmd_merged;
   logic [AXI_DATA_BITS-1:0] ken_merged;
   logic [NUM_TERMS-1:0][AXI_DATA_BITS-1:0] term_merged;
@@ -161,6 +171,7 @@ module nlc_axi_regs
   logic [NUM_RINGS-1:0][AXI_DATA_BITS-1:0] lag_merged;
 
   assign ctrl_merged = merge_bytes(ctrl_image, write_data, write_strobe);
+  assign efilt_merged = merge_bytes(efilt_image, write_data, write_strobe);
   assign kcmd_merged = merge_bytes(kcmd_image, write_data, write_strobe);
   assign ken_merged = merge_bytes(ken_image, write_data, write_strobe);
 
@@ -254,6 +265,15 @@ module nlc_axi_regs
     end
   end
 
+  // error filter register
+  always_ff @(posedge axi_clk) begin
+    if (axi_rst) begin
+      error_filter <= EFILT_RESET;
+    end else if (carry_out && write_efilt) begin
+      error_filter <= efilt_merged[ERROR_SECTIONS*ERROR_A_BITS-1:0];
+    end
+  end
+
   // term registers
   for (genvar term = 0; term < NUM_TERMS; term++) begin : g_term_register
     always_ff @(posedge axi_clk) begin
@@ -342,6 +362,8 @@ module nlc_axi_regs
       read_image = ID_VALUE;
     end else if (read_address == ADDR_CTRL) begin
       read_image = ctrl_image;
+    end else if (read_address == ADDR_EFILT) begin
+      read_image = efilt_image;
     end else if (read_address == ADDR_STATUS) begin
       read_image = status_image;
       read_status = 1'b1;

@@ -1,35 +1,35 @@
 // LMS error of the sampled words (stages 16 to 26).
 // At the stage 16 edge of a sampled word we copy its eight corrected samples
-// and the five on either side into a window. The window then shifts by one
-// sample a cycle, and each cycle the tenth difference around its centre is
-// formed modulo 2^16 in two register stages, with dither added ahead of
-// its sign. The eight signs go to the tiles together at stage 26.
+// and the five on either side into an 18-sample window. The error filter is a
+// cascade of five sections with software-set zeros, and eight section units
+// apply it in place, one section in two edges (first the window's low half,
+// then its high half). The signs of the word's eight errors go to the tiles
+// at stage 26.
 module nlc_lms_error
   import nlc_pkg::*;
 (
-  input  logic                                 core_clk,
-  input  logic                                 core_rst,
-  input  logic                                 lms_sample,
-  input  logic [NUM_TILES-1:0][OUT_BITS-1:0]   collect_data,
-  input  logic [NUM_TILES-1:0]                 collect_valid,
-  input  logic [NUM_TILES-1:0][OUT_BITS-1:0]   transport_data,
-  input  logic                                 transport_valid,
-  output logic [NUM_TILES-1:0][1:0]            lms_error
+  input  logic                                       core_clk,
+  input  logic                                       core_rst,
+  input  logic                                       lms_sample,
+  input  logic [ERROR_SECTIONS-1:0][ERROR_A_BITS-1:0] error_filter,
+  input  logic [NUM_TILES-1:0][OUT_BITS-1:0]         collect_data,
+  input  logic [NUM_TILES-1:0]                       collect_valid,
+  input  logic [NUM_TILES-1:0][OUT_BITS-1:0]         transport_data,
+  input  logic                                       transport_valid,
+  output logic [NUM_TILES-1:0][1:0]                  lms_error
 );
 
-  localparam int ERROR_REACH = 5;
-  localparam int ERROR_BITS = 16;
-  localparam int WINDOW_SIZE = PHASES + 2 * ERROR_REACH;
+  localparam int REACH = ERROR_SECTIONS;
+  localparam int WINDOW_SIZE = PHASES + 2 * REACH;
+  localparam int UNITS = PHASES;
+  localparam int FRACTION_BITS = 5;
+  localparam int WINDOW_BITS = OUT_BITS + FRACTION_BITS + 1;
+  localparam int SUM_BITS = WINDOW_BITS + 4;
+  localparam logic signed [ERROR_A_BITS-1:0] A_MOST = 8;
+  localparam logic signed [ERROR_A_BITS-1:0] A_LEAST = -8;
 
-  // previous word, stage 16
-  logic [ERROR_REACH-1:0][OUT_BITS-1:0] previous_data;
-  logic                                   previous_valid;
-
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < ERROR_REACH; i++) begin
-      previous_data[i] <= transport_data[PHASES-ERROR_REACH+i];
-    end
-  end
+  // previous word's valid, stage 16
+  logic previous_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -67,52 +67,82 @@ module nlc_lms_error
     end
   end
 
-  // window
-  logic [WINDOW_SIZE-1:0][OUT_BITS-1:0] window;
-  logic                                 window_shift;
-
-  assign window_shift = |error_stage[22:16];
+  // filter setting, taken with the window and clipped to -8..8
+  logic [ERROR_SECTIONS-1:0][ERROR_A_BITS-1:0] section_a;
 
   always_ff @(posedge core_clk) begin
     if (sample_stage[15]) begin
-      for (int i = 0; i < ERROR_REACH; i++) begin
-        window[i] <= previous_data[i];
-        window[ERROR_REACH+PHASES+i] <= collect_data[i];
+      for (int k = 0; k < ERROR_SECTIONS; k++) begin
+        if ($signed(error_filter[k]) > A_MOST) begin
+          section_a[k] <= A_MOST;
+        end else if ($signed(error_filter[k]) < A_LEAST) begin
+          section_a[k] <= A_LEAST;
+        end else begin
+          section_a[k] <= error_filter[k];
+        end
       end
-      for (int p = 0; p < PHASES; p++) begin
-        window[ERROR_REACH+p] <= transport_data[p];
-      end
-    end else if (window_shift) begin
-      for (int i = 0; i < WINDOW_SIZE - 1; i++) begin
-        window[i] <= window[i+1];
-      end
-      window[WINDOW_SIZE-1] <= '0;
     end
   end
 
-  // tenth difference, first stage
-  logic signed [ERROR_BITS-1:0] center;
-  logic signed [ERROR_BITS-1:0] pair [1:ERROR_REACH];
-  logic signed [ERROR_BITS-1:0] near_sum;
-  logic signed [ERROR_BITS-1:0] far_sum;
+  // schedule: section k on the low half at stage 16+2k, high half at 17+2k
+  logic                           low_half;
+  logic                           high_half;
+  logic                           last_section;
+  logic signed [ERROR_A_BITS-1:0] a;
 
-  assign center = ERROR_BITS'($signed(window[ERROR_REACH]));
-
-  for (genvar k = 1; k <= ERROR_REACH; k++) begin : g_pair
-    assign pair[k] = ERROR_BITS'($signed(window[ERROR_REACH-k])) + ERROR_BITS'($signed(window[ERROR_REACH+k]));
+  always_comb begin
+    low_half = 1'b0;
+    high_half = 1'b0;
+    a = '0;
+    for (int k = 0; k < ERROR_SECTIONS; k++) begin
+      if (error_stage[16+2*k]) begin
+        low_half = 1'b1;
+        a = section_a[k];
+      end
+      if (error_stage[17+2*k]) begin
+        high_half = 1'b1;
+        a = section_a[k];
+      end
+    end
   end
 
-  // The taps (252, -210, 120, -45, 10, -1) are written as shifts, which
-  // synthesis maps to a third less area than constant products.
-  always_ff @(posedge core_clk) begin
-    near_sum <= (center <<< 8) - (center <<< 2) - (pair[1] <<< 8) + (pair[1] <<< 5) + (pair[1] <<< 4) - (pair[1] <<< 1) + (pair[2] <<< 7) - (pair[2] <<< 3);
-    far_sum <= (pair[4] <<< 3) + (pair[4] <<< 1) - (pair[3] <<< 5) - (pair[3] <<< 3) - (pair[3] <<< 2) - pair[3] - pair[5];
+  assign last_section = error_stage[16+2*ERROR_SECTIONS-2] || error_stage[16+2*ERROR_SECTIONS-1];
+
+  // a * u as two terms: |a| = first + second, 7 as 8 - 1
+  logic [2:0] first_shift;
+  logic       first_used;
+  logic [1:0] second_shift;
+  logic       second_used;
+  logic       second_negative;
+  logic [3:0] magnitude;
+
+  assign magnitude = a[ERROR_A_BITS-1] ? 4'(-a) : 4'(a);
+
+  always_comb begin
+    first_used = 1'b1;
+    second_used = 1'b0;
+    second_negative = 1'b0;
+    first_shift = '0;
+    second_shift = '0;
+    case (magnitude)
+      4'd0: first_used = 1'b0;
+      4'd1: first_shift = 3'd0;
+      4'd2: first_shift = 3'd1;
+      4'd3: begin first_shift = 3'd1; second_used = 1'b1; end
+      4'd4: first_shift = 3'd2;
+      4'd5: begin first_shift = 3'd2; second_used = 1'b1; end
+      4'd6: begin first_shift = 3'd2; second_used = 1'b1; second_shift = 2'd1; end
+      4'd7: begin first_shift = 3'd3; second_used = 1'b1; second_negative = 1'b1; end
+      default: first_shift = 3'd3;
+    endcase
   end
 
   // dither
   // A sign-error update on a skewed error drifts, because the mean of the
-  // sign times the basis's mean pushes it. Uniform dither of +-512 ahead of
-  // the sign removes that bias. The LFSR steps every cycle from its seed.
+  // sign times the basis's mean pushes it. Dither of -2 to 1 window LSB (a
+  // sixteenth of an output LSB) ahead of the sign removes that bias, and more
+  // would slow the odd-order terms, whose products leave little in the
+  // filter's band. The LFSR steps every cycle from its seed.
   localparam logic [15:0] DITHER_SEED = 16'hACE1;
 
   logic [15:0] dither_state;
@@ -125,17 +155,116 @@ module nlc_lms_error
     end
   end
 
-  // second stage and sign
-  logic signed [ERROR_BITS-1:0] error;
-  logic [NUM_TILES-1:0][1:0]    error_code;
+  // Phase p takes bits 1:0 of the state after stage 17+p. Phases 0 to 3 are
+  // finished in the last low half (units 4 to 7) and phases 4 to 7 in the
+  // last high half (units 0 to 3), so the bits are read where the LFSR has
+  // shifted them by then.
+  localparam int LOW_PHASES = UNITS - REACH + 1;
 
-  assign error = near_sum + far_sum + ERROR_BITS'($signed(dither_state[9:0]));
+  logic signed [UNITS-1:0][1:0] dither;
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      dither[u] = '0;
+      if (last_section && low_half && u >= REACH - 1) begin
+        dither[u] = dither_state[12-u -: 2];
+      end else if (last_section && high_half && u < PHASES - LOW_PHASES) begin
+        dither[u] = dither_state[5-u -: 2];
+      end
+    end
+  end
+
+  // Rounding adds 8, and each inverted term or side needs its +1.
+  logic       invert_first;
+  logic       invert_second;
+  logic [4:0] offset;
+
+  assign invert_first = a[ERROR_A_BITS-1];
+  assign invert_second = a[ERROR_A_BITS-1] ^ second_negative;
+  assign offset = 5'd10 + 5'(invert_first) + 5'(invert_second);
+
+  // window
+  logic signed [WINDOW_SIZE-1:0][WINDOW_BITS-1:0] window;
+  logic signed [WINDOW_BITS-1:0]                  boundary;
+  logic signed [UNITS-1:0][WINDOW_BITS-1:0]       unit_result;
+
+  // Unit u works on position u+1 in the low half and u+9 in the high half.
+  // Each section forms (a u[i] - 4 u[i-1] - 4 u[i+1]) / 16, rounded half up.
+  // Its gain is at most one, so the window never overflows. Positions that a
+  // section leaves outside its valid span take garbage that no later
+  // section reads. The high half's first unit needs position 8 as it was
+  // before the low half wrote it, so that value waits in boundary.
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    logic signed [WINDOW_BITS-1:0] left;
+    logic signed [WINDOW_BITS-1:0] centre;
+    logic signed [WINDOW_BITS-1:0] right;
+    logic signed [SUM_BITS-1:0]    first_term;
+    logic signed [SUM_BITS-1:0]    second_term;
+    logic signed [SUM_BITS-1:0]    total;
+
+    if (u == 0) begin : g_first
+      assign left = high_half ? boundary : window[0];
+    end else begin : g_inner
+      assign left = high_half ? window[u+UNITS] : window[u];
+    end
+    assign centre = high_half ? window[u+UNITS+1] : window[u+1];
+    assign right = high_half ? window[u+UNITS+2] : window[u+2];
+
+    // Negated terms are inverted here and get their +1 in the constant.
+    assign first_term = first_used ? SUM_BITS'(centre) <<< first_shift : '0;
+    assign second_term = second_used ? SUM_BITS'(centre) <<< second_shift : '0;
+    assign total = (first_term ^ {SUM_BITS{invert_first}})
+                 + (second_term ^ {SUM_BITS{invert_second}})
+                 + ~(SUM_BITS'(left) <<< 2)
+                 + ~(SUM_BITS'(right) <<< 2)
+                 + (SUM_BITS'($signed(dither[u])) <<< 4) + SUM_BITS'(offset);
+    assign unit_result[u] = WINDOW_BITS'(total >>> 4);
+  end
+
+  // The previous word's samples are taken one edge early, straight from the
+  // transport register, which saves a register for them.
+  always_ff @(posedge core_clk) begin
+    if (sample_stage[14]) begin
+      for (int i = 0; i < REACH; i++) begin
+        window[i] <= WINDOW_BITS'($signed({transport_data[PHASES-REACH+i], FRACTION_BITS'(0)}));
+      end
+    end
+    if (sample_stage[15]) begin
+      for (int p = 0; p < PHASES; p++) begin
+        window[REACH+p] <= WINDOW_BITS'($signed({transport_data[p], FRACTION_BITS'(0)}));
+      end
+      for (int i = 0; i < REACH; i++) begin
+        window[REACH+PHASES+i] <= WINDOW_BITS'($signed({collect_data[i], FRACTION_BITS'(0)}));
+      end
+    end else if (low_half) begin
+      for (int u = 0; u < UNITS; u++) begin
+        window[u+1] <= unit_result[u];
+      end
+    end else if (high_half) begin
+      for (int u = 0; u < UNITS; u++) begin
+        window[u+UNITS+1] <= unit_result[u];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    error_code <= {{error[ERROR_BITS-1], |error}, error_code[NUM_TILES-1:1]};
+    if (low_half) begin
+      boundary <= window[UNITS];
+    end
   end
 
   // stage 26, toward the tiles
+  logic [NUM_TILES-1:0][1:0] error_code;
+
+  always_comb begin
+    for (int p = 0; p < LOW_PHASES; p++) begin
+      error_code[p] = {window[REACH+p][WINDOW_BITS-1], |window[REACH+p]};
+    end
+    for (int p = LOW_PHASES; p < PHASES; p++) begin
+      error_code[p] = {unit_result[p-LOW_PHASES][WINDOW_BITS-1], |unit_result[p-LOW_PHASES]};
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       lms_error <= '0;

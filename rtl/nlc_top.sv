@@ -78,6 +78,7 @@ module nlc_top
   logic                                ctrl_correct;
   logic                                ctrl_adapt;
   logic [STEP_BITS-1:0]                ctrl_step;
+  logic [ERROR_SECTIONS*ERROR_A_BITS-1:0] error_filter;
   logic                                kernel_request;
   logic                                kernel_write;
   logic [KERNEL_INDEX_BITS-1:0]        kernel_index;
@@ -118,6 +119,7 @@ module nlc_top
     .ctrl_correct     (ctrl_correct),
     .ctrl_adapt       (ctrl_adapt),
     .ctrl_step        (ctrl_step),
+    .error_filter     (error_filter),
     .kernel_request   (kernel_request),
     .kernel_write     (kernel_write),
     .kernel_index     (kernel_index),
@@ -510,6 +512,7 @@ module nlc_top
     .core_clk        (core_clk),
     .core_rst        (core_rst),
     .lms_sample      (lms_sample),
+    .error_filter    (error_filter),
     .collect_data    (collect_data),
     .collect_valid   (collect_valid),
     .transport_data  (transport_data),

@@ -14,9 +14,8 @@ top_layer = "M7"
 
 [power]
 # The requirements take 5 mW per ring SRAM and 2 mW for the kernel store.
-# macro_mw is added to the macro model's own power, which is 5.9 mW per ring
-# SRAM at the workload, so the ring SRAMs need nothing more.
-macro_mw.fakeregfile_128x64 = 0.0
+# macro_mw is added to the macro model's own power. The ring SRAM model
+# already draws 5.9 mW at the workload, so it has no entry here.
 macro_mw.fakeram7_64x256 = 2.0
 
 # clocks

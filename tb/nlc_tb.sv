@@ -5,7 +5,7 @@ module nlc_tb;
 
   import nlc_pkg::*;
 
-  localparam int MAX_CYCLES = 131072;
+  localparam int MAX_CYCLES = 262144;
   localparam int VECTOR_BITS = 560;
   localparam int LATENCY = 16;
   localparam int PRINT_LIMIT = 20;
