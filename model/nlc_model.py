@@ -36,11 +36,13 @@ EFILT_RESET = sum(8 << (5 * k) for k in range(ERROR_SECTIONS))
 DITHER_SEED = 0xACE1
 
 
+# A field is clipped to -8..8 and keeps the highest set bit of its magnitude
 def filter_sections(efilt):
     sections = []
     for k in range(ERROR_SECTIONS):
-        a = to_signed(efilt >> (5 * k), 5)
-        sections.append(max(-ERROR_A_LIMIT, min(ERROR_A_LIMIT, a)))
+        a = max(-ERROR_A_LIMIT, min(ERROR_A_LIMIT, to_signed(efilt >> (5 * k), 5)))
+        magnitude = 1 << (abs(a).bit_length() - 1) if a else 0
+        sections.append(-magnitude if a < 0 else magnitude)
     return sections
 
 

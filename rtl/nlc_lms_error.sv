@@ -108,33 +108,25 @@ module nlc_lms_error
 
   assign last_section = error_stage[16+2*ERROR_SECTIONS-2] || error_stage[16+2*ERROR_SECTIONS-1];
 
-  // a * u as two terms: |a| = first + second, 7 as 8 - 1
-  logic [2:0] first_shift;
-  logic       first_used;
-  logic [1:0] second_shift;
-  logic       second_used;
-  logic       second_negative;
+  // a * u as one shifted term: |a| is 0 or a power of two, so the magnitude
+  // takes its highest set bit
   logic [3:0] magnitude;
+  logic [1:0] shift;
+  logic       used;
 
   assign magnitude = a[ERROR_A_BITS-1] ? 4'(-a) : 4'(a);
+  assign used = |magnitude;
 
   always_comb begin
-    first_used = 1'b1;
-    second_used = 1'b0;
-    second_negative = 1'b0;
-    first_shift = '0;
-    second_shift = '0;
-    case (magnitude)
-      4'd0: first_used = 1'b0;
-      4'd1: first_shift = 3'd0;
-      4'd2: first_shift = 3'd1;
-      4'd3: begin first_shift = 3'd1; second_used = 1'b1; end
-      4'd4: first_shift = 3'd2;
-      4'd5: begin first_shift = 3'd2; second_used = 1'b1; end
-      4'd6: begin first_shift = 3'd2; second_used = 1'b1; second_shift = 2'd1; end
-      4'd7: begin first_shift = 3'd3; second_used = 1'b1; second_negative = 1'b1; end
-      default: first_shift = 3'd3;
-    endcase
+    if (magnitude[3]) begin
+      shift = 2'd3;
+    end else if (magnitude[2]) begin
+      shift = 2'd2;
+    end else if (magnitude[1]) begin
+      shift = 2'd1;
+    end else begin
+      shift = 2'd0;
+    end
   end
 
   // dither
@@ -175,49 +167,65 @@ module nlc_lms_error
   end
 
   // Rounding adds 8, and each inverted term or side needs its +1.
-  logic       invert_first;
-  logic       invert_second;
+  logic       invert;
   logic [4:0] offset;
 
-  assign invert_first = a[ERROR_A_BITS-1];
-  assign invert_second = a[ERROR_A_BITS-1] ^ second_negative;
-  assign offset = 5'd10 + 5'(invert_first) + 5'(invert_second);
+  assign invert = a[ERROR_A_BITS-1];
+  assign offset = 5'd10 + 5'(invert);
 
   // window
-  logic signed [WINDOW_SIZE-1:0][WINDOW_BITS-1:0] window;
-  logic signed [WINDOW_BITS-1:0]                  boundary;
-  logic signed [UNITS-1:0][WINDOW_BITS-1:0]       unit_result;
+  // The window's 16 inner positions sit in two banks of eight, and the
+  // banks swap at every section edge: the units read the low bank and their
+  // results go to the high bank while the high bank moves down. So the low
+  // half's results wait while the high half is worked on, and each half is
+  // in front of the units in turn without input multiplexers. The ends of
+  // the window never change. The high half's first unit needs position 8 as
+  // it was before the low half, so that value waits in boundary.
+  logic signed [WINDOW_BITS-1:0]            first_end;
+  logic signed [WINDOW_BITS-1:0]            last_end;
+  logic signed [UNITS-1:0][WINDOW_BITS-1:0] low_bank;
+  logic signed [UNITS-1:0][WINDOW_BITS-1:0] high_bank;
+  logic signed [WINDOW_BITS-1:0]            boundary;
+  logic signed [UNITS-1:0][WINDOW_BITS-1:0] unit_result;
 
-  // Unit u works on position u+1 in the low half and u+9 in the high half.
   // Each section forms (a u[i] - 4 u[i-1] - 4 u[i+1]) / 16, rounded half up.
   // Its gain is at most one, so the window never overflows. Positions that a
   // section leaves outside its valid span take garbage that no later
-  // section reads. The high half's first unit needs position 8 as it was
-  // before the low half wrote it, so that value waits in boundary.
+  // section reads.
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     logic signed [WINDOW_BITS-1:0] left;
     logic signed [WINDOW_BITS-1:0] centre;
     logic signed [WINDOW_BITS-1:0] right;
-    logic signed [SUM_BITS-1:0]    first_term;
-    logic signed [SUM_BITS-1:0]    second_term;
     logic signed [SUM_BITS-1:0]    total;
 
-    if (u == 0) begin : g_first
-      assign left = high_half ? boundary : window[0];
-    end else begin : g_inner
-      assign left = high_half ? window[u+UNITS] : window[u];
+    if (u == 0) begin : g_left_end
+      assign left = high_half ? boundary : first_end;
+    end else begin : g_left
+      assign left = low_bank[u-1];
     end
-    assign centre = high_half ? window[u+UNITS+1] : window[u+1];
-    assign right = high_half ? window[u+UNITS+2] : window[u+2];
+    if (u == UNITS - 1) begin : g_right_end
+      assign right = high_half ? last_end : high_bank[0];
+    end else begin : g_right
+      assign right = low_bank[u+1];
+    end
+    assign centre = low_bank[u];
 
-    // Negated terms are inverted here and get their +1 in the constant.
-    assign first_term = first_used ? SUM_BITS'(centre) <<< first_shift : '0;
-    assign second_term = second_used ? SUM_BITS'(centre) <<< second_shift : '0;
-    assign total = (first_term ^ {SUM_BITS{invert_first}})
-                 + (second_term ^ {SUM_BITS{invert_second}})
-                 + ~(SUM_BITS'(left) <<< 2)
-                 + ~(SUM_BITS'(right) <<< 2)
-                 + (SUM_BITS'($signed(dither[u])) <<< 4) + SUM_BITS'(offset);
+    // Negated terms are inverted here and get their +1 in the adjustment, and
+    // one carry-save stage takes the three main terms to two.
+    logic signed [SUM_BITS-1:0] scaled;
+    logic signed [SUM_BITS-1:0] left_side;
+    logic signed [SUM_BITS-1:0] right_side;
+    logic signed [SUM_BITS-1:0] partial_sum;
+    logic signed [SUM_BITS-1:0] partial_carry;
+    logic signed [6:0]          adjust;
+
+    assign scaled = (used ? SUM_BITS'(centre) <<< shift : '0) ^ {SUM_BITS{invert}};
+    assign left_side = ~(SUM_BITS'(left) <<< 2);
+    assign right_side = ~(SUM_BITS'(right) <<< 2);
+    assign partial_sum = scaled ^ left_side ^ right_side;
+    assign partial_carry = ((scaled & left_side) | (scaled & right_side) | (left_side & right_side)) <<< 1;
+    assign adjust = 7'($signed({dither[u], 4'd0})) + 7'(offset);
+    assign total = partial_sum + partial_carry + SUM_BITS'(adjust);
     assign unit_result[u] = WINDOW_BITS'(total >>> 4);
   end
 
@@ -225,31 +233,32 @@ module nlc_lms_error
   // transport register, which saves a register for them.
   always_ff @(posedge core_clk) begin
     if (sample_stage[14]) begin
-      for (int i = 0; i < REACH; i++) begin
-        window[i] <= WINDOW_BITS'($signed({transport_data[PHASES-REACH+i], FRACTION_BITS'(0)}));
+      first_end <= WINDOW_BITS'($signed({transport_data[PHASES-REACH], FRACTION_BITS'(0)}));
+      for (int i = 1; i < REACH; i++) begin
+        low_bank[i-1] <= WINDOW_BITS'($signed({transport_data[PHASES-REACH+i], FRACTION_BITS'(0)}));
       end
     end
     if (sample_stage[15]) begin
       for (int p = 0; p < PHASES; p++) begin
-        window[REACH+p] <= WINDOW_BITS'($signed({transport_data[p], FRACTION_BITS'(0)}));
+        if (p < UNITS - REACH + 1) begin
+          low_bank[REACH-1+p] <= WINDOW_BITS'($signed({transport_data[p], FRACTION_BITS'(0)}));
+        end else begin
+          high_bank[p-(UNITS-REACH+1)] <= WINDOW_BITS'($signed({transport_data[p], FRACTION_BITS'(0)}));
+        end
       end
-      for (int i = 0; i < REACH; i++) begin
-        window[REACH+PHASES+i] <= WINDOW_BITS'($signed({collect_data[i], FRACTION_BITS'(0)}));
+      for (int i = 0; i < REACH - 1; i++) begin
+        high_bank[PHASES-(UNITS-REACH+1)+i] <= WINDOW_BITS'($signed({collect_data[i], FRACTION_BITS'(0)}));
       end
-    end else if (low_half) begin
-      for (int u = 0; u < UNITS; u++) begin
-        window[u+1] <= unit_result[u];
-      end
-    end else if (high_half) begin
-      for (int u = 0; u < UNITS; u++) begin
-        window[u+UNITS+1] <= unit_result[u];
-      end
+      last_end <= WINDOW_BITS'($signed({collect_data[REACH-1], FRACTION_BITS'(0)}));
+    end else if (low_half || high_half) begin
+      low_bank <= high_bank;
+      high_bank <= unit_result;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (low_half) begin
-      boundary <= window[UNITS];
+      boundary <= low_bank[UNITS-1];
     end
   end
 
@@ -258,7 +267,7 @@ module nlc_lms_error
 
   always_comb begin
     for (int p = 0; p < LOW_PHASES; p++) begin
-      error_code[p] = {window[REACH+p][WINDOW_BITS-1], |window[REACH+p]};
+      error_code[p] = {high_bank[REACH-1+p][WINDOW_BITS-1], |high_bank[REACH-1+p]};
     end
     for (int p = LOW_PHASES; p < PHASES; p++) begin
       error_code[p] = {unit_result[p-LOW_PHASES][WINDOW_BITS-1], |unit_result[p-LOW_PHASES]};
