@@ -2,6 +2,7 @@
   "top": "nlc_top",
   "files": [
     "rtl/nlc_pkg.sv",
+    "rtl/nlc_top_pkg.sv",
     "rtl/nlc_clock_gate.sv",
     "rtl/nlc_tile_round.sv",
     "rtl/nlc_tile_term.sv",

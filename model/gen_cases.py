@@ -1575,10 +1575,9 @@ def adapt_case(run, name, source, terms, step, epochs, filter_sections, targets)
     run.write(ADDR_CTRL, ctrl(correct=1, adapt=1, step=step))
     for epoch in range(1, epochs + 1):
         run.next_event("commit", limit=1100)
-        if epoch % 10 and epoch != DISTORTION_SETTLED:
-            continue
         values = read_coefficients(run, len(terms))
-        print("%s epoch %2d: %s" % (name, epoch, " ".join("%+.5f" % v for v in values)))
+        if epoch % 10 == 0:
+            print("%s epoch %2d: %s" % (name, epoch, " ".join("%+.5f" % v for v in values)))
         if targets is None:
             if max(abs(value) for value in values) > CLEAN_TOLERANCE:
                 raise RuntimeError("%s: coefficients %s after %d epochs on a clean input"

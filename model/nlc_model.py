@@ -36,14 +36,10 @@ EFILT_RESET = sum(8 << (5 * k) for k in range(ERROR_SECTIONS))
 DITHER_SEED = 0xACE1
 
 
-# A field is clipped to -8..8 and keeps the highest set bit of its magnitude
+# a field is clipped to -8..8
 def filter_sections(efilt):
-    sections = []
-    for k in range(ERROR_SECTIONS):
-        a = max(-ERROR_A_LIMIT, min(ERROR_A_LIMIT, to_signed(efilt >> (5 * k), 5)))
-        magnitude = 1 << (abs(a).bit_length() - 1) if a else 0
-        sections.append(-magnitude if a < 0 else magnitude)
-    return sections
+    return [max(-ERROR_A_LIMIT, min(ERROR_A_LIMIT, to_signed(efilt >> (5 * k), 5)))
+            for k in range(ERROR_SECTIONS)]
 
 
 def dither_step(state):
@@ -330,7 +326,7 @@ class NlcModel:
             state = self.dither
             for _ in range(PHASES):
                 state = dither_step(state)
-                dithers.append(to_signed(state, 2))
+                dithers.append(state & 1)
             word.deltas = self._error_deltas(pipe[17], word, pipe[15], dithers,
                                              filter_sections(axi_old["efilt"]))
 
@@ -500,9 +496,8 @@ class NlcModel:
             last = k == len(sections) - 1
             filtered = []
             for i in range(1, len(window) - 1):
-                total = a * window[i] - 4 * (window[i - 1] + window[i + 1]) + 8
-                if last:
-                    total += dithers[i - 1] << 4
+                total = a * window[i] - 4 * (window[i - 1] + window[i + 1])
+                total += dithers[i - 1] << 4 if last else 8
                 filtered.append(total >> 4)
             window = filtered
         deltas = [0] * len(word.terms)

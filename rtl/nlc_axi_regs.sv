@@ -6,6 +6,7 @@
 // as one core_clk cycle to the edge that uses them.
 module nlc_axi_regs
   import nlc_pkg::*;
+  import nlc_top_pkg::*;
 (
   input  logic                                        axi_clk,
   input  logic                                        axi_rst,

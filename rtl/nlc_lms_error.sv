@@ -7,6 +7,7 @@
 // at stage 26.
 module nlc_lms_error
   import nlc_pkg::*;
+  import nlc_top_pkg::*;
 (
   input  logic                                       core_clk,
   input  logic                                       core_rst,
@@ -108,33 +109,42 @@ module nlc_lms_error
 
   assign last_section = error_stage[16+2*ERROR_SECTIONS-2] || error_stage[16+2*ERROR_SECTIONS-1];
 
-  // a * u as one shifted term: |a| is 0 or a power of two, so the magnitude
-  // takes its highest set bit
+  // a * u as two terms: |a| = first + second, 7 as 8 - 1
+  logic [2:0] first_shift;
+  logic       first_used;
+  logic [1:0] second_shift;
+  logic       second_used;
+  logic       second_negative;
   logic [3:0] magnitude;
-  logic [1:0] shift;
-  logic       used;
 
   assign magnitude = a[ERROR_A_BITS-1] ? 4'(-a) : 4'(a);
-  assign used = |magnitude;
 
   always_comb begin
-    if (magnitude[3]) begin
-      shift = 2'd3;
-    end else if (magnitude[2]) begin
-      shift = 2'd2;
-    end else if (magnitude[1]) begin
-      shift = 2'd1;
-    end else begin
-      shift = 2'd0;
-    end
+    first_used = 1'b1;
+    second_used = 1'b0;
+    second_negative = 1'b0;
+    first_shift = '0;
+    second_shift = '0;
+    case (magnitude)
+      4'd0: first_used = 1'b0;
+      4'd1: first_shift = 3'd0;
+      4'd2: first_shift = 3'd1;
+      4'd3: begin first_shift = 3'd1; second_used = 1'b1; end
+      4'd4: first_shift = 3'd2;
+      4'd5: begin first_shift = 3'd2; second_used = 1'b1; end
+      4'd6: begin first_shift = 3'd2; second_used = 1'b1; second_shift = 2'd1; end
+      4'd7: begin first_shift = 3'd3; second_used = 1'b1; second_negative = 1'b1; end
+      default: first_shift = 3'd3;
+    endcase
   end
 
   // dither
   // A sign-error update on a skewed error drifts, because the mean of the
-  // sign times the basis's mean pushes it. Dither of -2 to 1 window LSB (a
-  // sixteenth of an output LSB) ahead of the sign removes that bias, and more
-  // would slow the odd-order terms, whose products leave little in the
-  // filter's band. The LFSR steps every cycle from its seed.
+  // sign times the basis's mean pushes it. The last section rounds down and
+  // adds 0 or 1 from the LFSR in place of the rounding, which has a mean of
+  // zero against the exact quotient. Dither any larger slows the odd-order
+  // terms, whose products leave little in the filter's band. The LFSR steps
+  // every cycle from its seed.
   localparam logic [15:0] DITHER_SEED = 16'hACE1;
 
   logic [15:0] dither_state;
@@ -147,31 +157,34 @@ module nlc_lms_error
     end
   end
 
-  // Phase p takes bits 1:0 of the state after stage 17+p. Phases 0 to 3 are
+  // Phase p takes bit 0 of the state after stage 17+p. Phases 0 to 3 are
   // finished in the last low half (units 4 to 7) and phases 4 to 7 in the
-  // last high half (units 0 to 3), so the bits are read where the LFSR has
-  // shifted them by then.
+  // last high half (units 0 to 3), so the bit is read where the LFSR has
+  // shifted it by then.
   localparam int LOW_PHASES = UNITS - REACH + 1;
 
-  logic signed [UNITS-1:0][1:0] dither;
+  logic [UNITS-1:0] dither;
 
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
-      dither[u] = '0;
+      dither[u] = 1'b0;
       if (last_section && low_half && u >= REACH - 1) begin
-        dither[u] = dither_state[12-u -: 2];
+        dither[u] = dither_state[11-u];
       end else if (last_section && high_half && u < PHASES - LOW_PHASES) begin
-        dither[u] = dither_state[5-u -: 2];
+        dither[u] = dither_state[4-u];
       end
     end
   end
 
-  // Rounding adds 8, and each inverted term or side needs its +1.
-  logic       invert;
+  // Rounding adds 8 in every section but the last, where the dither takes its
+  // place, and each inverted term or side needs its +1.
+  logic       invert_first;
+  logic       invert_second;
   logic [4:0] offset;
 
-  assign invert = a[ERROR_A_BITS-1];
-  assign offset = 5'd10 + 5'(invert);
+  assign invert_first = a[ERROR_A_BITS-1];
+  assign invert_second = a[ERROR_A_BITS-1] ^ second_negative;
+  assign offset = (last_section ? 5'd2 : 5'd10) + 5'(invert_first) + 5'(invert_second);
 
   // window
   // The window's 16 inner positions sit in two banks of eight, and the
@@ -196,6 +209,8 @@ module nlc_lms_error
     logic signed [WINDOW_BITS-1:0] left;
     logic signed [WINDOW_BITS-1:0] centre;
     logic signed [WINDOW_BITS-1:0] right;
+    logic signed [SUM_BITS-1:0]    first_term;
+    logic signed [SUM_BITS-1:0]    second_term;
     logic signed [SUM_BITS-1:0]    total;
 
     if (u == 0) begin : g_left_end
@@ -210,22 +225,14 @@ module nlc_lms_error
     end
     assign centre = low_bank[u];
 
-    // Negated terms are inverted here and get their +1 in the adjustment, and
-    // one carry-save stage takes the three main terms to two.
-    logic signed [SUM_BITS-1:0] scaled;
-    logic signed [SUM_BITS-1:0] left_side;
-    logic signed [SUM_BITS-1:0] right_side;
-    logic signed [SUM_BITS-1:0] partial_sum;
-    logic signed [SUM_BITS-1:0] partial_carry;
-    logic signed [6:0]          adjust;
-
-    assign scaled = (used ? SUM_BITS'(centre) <<< shift : '0) ^ {SUM_BITS{invert}};
-    assign left_side = ~(SUM_BITS'(left) <<< 2);
-    assign right_side = ~(SUM_BITS'(right) <<< 2);
-    assign partial_sum = scaled ^ left_side ^ right_side;
-    assign partial_carry = ((scaled & left_side) | (scaled & right_side) | (left_side & right_side)) <<< 1;
-    assign adjust = 7'($signed({dither[u], 4'd0})) + 7'(offset);
-    assign total = partial_sum + partial_carry + SUM_BITS'(adjust);
+    // Negated terms are inverted here and get their +1 in the constant.
+    assign first_term = first_used ? SUM_BITS'(centre) <<< first_shift : '0;
+    assign second_term = second_used ? SUM_BITS'(centre) <<< second_shift : '0;
+    assign total = (first_term ^ {SUM_BITS{invert_first}})
+                 + (second_term ^ {SUM_BITS{invert_second}})
+                 + ~(SUM_BITS'(left) <<< 2)
+                 + ~(SUM_BITS'(right) <<< 2)
+                 + SUM_BITS'(offset) + (SUM_BITS'(dither[u]) <<< 4);
     assign unit_result[u] = WINDOW_BITS'(total >>> 4);
   end
 
@@ -265,12 +272,11 @@ module nlc_lms_error
   // stage 26, toward the tiles
   logic [NUM_TILES-1:0][1:0] error_code;
 
-  always_comb begin
-    for (int p = 0; p < LOW_PHASES; p++) begin
-      error_code[p] = {high_bank[REACH-1+p][WINDOW_BITS-1], |high_bank[REACH-1+p]};
-    end
-    for (int p = LOW_PHASES; p < PHASES; p++) begin
-      error_code[p] = {unit_result[p-LOW_PHASES][WINDOW_BITS-1], |unit_result[p-LOW_PHASES]};
+  for (genvar p = 0; p < PHASES; p++) begin : g_code
+    if (p < LOW_PHASES) begin : g_low
+      assign error_code[p] = {high_bank[REACH-1+p][WINDOW_BITS-1], |high_bank[REACH-1+p]};
+    end else begin : g_high
+      assign error_code[p] = {unit_result[p-LOW_PHASES][WINDOW_BITS-1], |unit_result[p-LOW_PHASES]};
     end
   end
 

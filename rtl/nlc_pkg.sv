@@ -19,10 +19,6 @@ package nlc_pkg;
   localparam int ACC_BITS = 24;
   localparam int STEP_BITS = 5;
 
-  // LMS error filter: five sections, each set by four times its a
-  localparam int ERROR_SECTIONS = 5;
-  localparam int ERROR_A_BITS = 5;
-
   // factor sources: short lags 0..15, then rings 0..3
   localparam int SHORT_LAGS = 16;
   localparam int SOURCES = SHORT_LAGS + NUM_RINGS;

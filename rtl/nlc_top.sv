@@ -8,6 +8,7 @@
 // LMS error unit returns to the tiles the error sign of every sixteenth word.
 module nlc_top
   import nlc_pkg::*;
+  import nlc_top_pkg::*;
 (
   input  logic                            core_clk,
   input  logic                            core_rst_n,

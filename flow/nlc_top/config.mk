@@ -6,8 +6,8 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 # The tile is hardened on its own and stays a black box here, so its RTL is
 # read only for its ports.
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/nlc_pkg.sv \
-                       $(filter-out $(PROJECT_ROOT)/rtl/nlc_pkg.sv, $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/nlc_pkg.sv $(PROJECT_ROOT)/rtl/nlc_top_pkg.sv \
+                       $(filter-out %_pkg.sv, $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_BLACKBOXES = nlc_tile
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/nlc_top/synth_canonicalize.tcl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/nlc_top_func.sdc

@@ -48,10 +48,11 @@ if {[info exists ::env(XCHECK_RTL)]} {
   }
 }
 
+# packages ahead of the modules that import them
 set package rtl/nlc_pkg.sv
-set sources [list $package]
+set sources [list $package rtl/nlc_top_pkg.sv]
 foreach file [lsort [glob -nocomplain rtl/*.sv]] {
-  if {$file ne $package} {
+  if {$file ni $sources} {
     lappend sources $file
   }
 }
