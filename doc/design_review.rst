@@ -10,8 +10,10 @@ design plan*), and the last column names the bench run (``test=NAME`` in
 ``design.json``) or the script that covers it. R13 to R17 came from a second
 reading of the plan and the requirements, and R18 to R30 from a review of the
 LMS error (*Boylebrook-NLC design plan*, section LMS error), which replaced
-the correlation with the sign of the whole output. R11 dates from that
-earlier design, in which sign(y) fed the accumulators.
+the correlation with the sign of the whole output. R31 to R39 came from a
+review of the error filter with software-set zeros, which replaced the fixed
+tenth difference, given only the requirements, the plan and the interface.
+R11 dates from the first design, in which sign(y) fed the accumulators.
 
 .. list-table::
    :header-rows: 1
@@ -221,9 +223,8 @@ earlier design, in which sign(y) fed the accumulators.
        at 0.18 and 0.21 walk x^3 and x[n-2]^3 apart to +0.060 and -0.057 by
        epoch 400.
      - medium
-     - The integration notes make a wanted signal below f = 1/8 a
-       condition for setting ``CTRL.ADAPT``. The band is not confirmed by
-       the requirements and stays open.
+     - Superseded by the error filter with software-set zeros (R31), whose
+       zeros go on the wanted signal.
      - analysis (``runs/2026-12-27-lms-error.rst``)
    * - R26
      - ``adc_valid`` high every other cycle never brings a sampled word
@@ -261,3 +262,74 @@ earlier design, in which sign(y) fed the accumulators.
      - The hold register takes the basis at stage 12, and two registers a
        basis bit are gone (96 flip-flops a tile).
      - ``test=adapt``, ``make stage-slack``
+   * - R31
+     - Five sections give two double zeros besides the one at zero
+       frequency. On the grid of a_k = 0, 1/4, 1/2, 1, 2 (first draft) no
+       setting kept a tone at 0.31 or 0.35 to 0.41 under 3.7e-4 of the peak,
+       and no setting covers tones at 0.12 and 0.38, where x^3 went to 0.575
+       in the reviewer's model.
+     - high
+     - a_k on the 1/4 grid (17 values). Some setting now covers one tone
+       anywhere and a band about 0.03 wide, but only about half of all pairs
+       of distant tones. The interface states this, and that ``CTRL.ADAPT``
+       must stay clear where no setting covers the wanted signal. Covering
+       any pair would need more sections, so it stays open.
+     - text; coverage by enumeration of the 153 legal settings (run record)
+   * - R32
+     - The first interface case's x^2 products lie where H is below 5e-7,
+       so nothing restores x^2. It reached -0.0105 by epoch 600.
+     - high
+     - The zero-mean dither (R34) slows the walk to about 5e-6 an epoch
+       (+0.0004 after 60 epochs, +0.0039 after 600 in analysis). The
+       interface states that a term whose products fall near the zeros is
+       not observed. A bound over long runs would need leakage in the
+       update, which the requirements do not give, so it stays open.
+     - ``test=adapt``; analysis (``runs/lms_error_analysis.py clean``)
+   * - R33
+     - The top starts at 60% of its placeable area against the
+       requirements' 52%, and the error unit adds about 490 um2.
+     - high
+     - Not fixed. The plan's section on the size of the top's own logic
+       gives the figures, and the utilization target stays a listed miss.
+     - ``make check-floorplan-top``, ``make check-utilization``
+   * - R34
+     - The dither of -2 to 1 after rounding has a mean of -1/2, so an
+       error of exactly zero gives a mean sign of -1/4, which pulls x^2
+       down (the second case left 0.05 +- 0.0125 at epoch 91).
+     - high
+     - The last section rounds down and adds 0 or 1, a mean of zero
+       against the exact quotient.
+     - ``test=adapt``; analysis (``runs/lms_error_analysis.py interface``)
+   * - R35
+     - The plan pointed to size figures for the error unit that its size
+       section did not give.
+     - medium
+     - The size section gives the error unit's synthesized area.
+     - text only
+   * - R36
+     - The interface's four cases left out the set, the lags, CORRECT,
+       how x is rounded, where epoch 1 starts and what "closer" measures.
+     - medium
+     - The interface states each of them once.
+     - ``test=adapt``
+   * - R37
+     - The tile adds a contribution one edge after the interface's add
+       edge, so the restart and boundary statements hold only if the
+       tile's snapshot and clear are one edge late as well.
+     - medium
+     - The plan states that the tile registers the epoch and restart
+       strobes at its pins, so both act one edge late, in step with the
+       add.
+     - ``test=adapt``, ``test=kernel`` (cycle by cycle against the model)
+   * - R38
+     - The reset filter was called the tenth difference, whose centre tap
+       is -252, while the filter's is +252.
+     - low
+     - The interface gives the reset filter's taps.
+     - text only
+   * - R39
+     - Two plan sentences did not fit their examples (a double zero on
+       every tone, and zeros spread over 0.10 to 0.13).
+     - low
+     - Both sentences are reworded.
+     - text only

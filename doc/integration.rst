@@ -210,13 +210,21 @@ reset touches the pass-through bus.
 Adaptation
 ----------
 
-Set ``CTRL.ADAPT`` only for an input that meets the conditions in
-*Boylebrook-NLC interface*, section LMS adaptation. The requirements give no
-band for the wanted signal, and the error filter needs it below about
-f = 1/8 of the sample rate (1.06 GHz at 8.5 GS/s) for the odd-order terms.
-With a clean input of strong tones higher in the band, the update moves
-those coefficients away from zero and the corrector adds distortion. The
-update also needs valid words in three consecutive cycles around each
+Before setting ``CTRL.ADAPT``, software writes ``EFILT`` so that the error
+filter's zeros lie on the wanted signal, from the frequency plan of the
+transponders in use (*Boylebrook-NLC interface*, section LMS adaptation).
+After reset the filter is the output's tenth difference, which suits a
+wanted signal below about f = 1/8 of the sample rate (1.06 GHz at 8.5 GS/s).
+For example, with strong carriers at 0.21 and 0.33 of the sample rate
+(1.79 and 2.81 GHz), a_k = 1/2, 1/2, -1, -1, 2 puts double zeros on both and
+one at zero frequency (``EFILT`` = 0x008E7042). Every a_k between -2 and 2,
+and a_k = -2, must appear an even number of times, or the update runs away.
+If a plan changes, write ``EFILT`` before the new carriers arrive, or clear
+``CTRL.ADAPT`` while they move. With the zeros off the wanted signal, the
+update moves the odd-order coefficients away from zero and the corrector
+adds distortion.
+
+The update also needs valid words in three consecutive cycles around each
 sampled word: an ``adc_valid`` that is high only every other cycle stops
 adaptation without any sign at the ports. A set change holds the kernel
 controller for 27 cycles after the new set lands.

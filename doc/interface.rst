@@ -182,30 +182,78 @@ LMS adaptation
 ~~~~~~~~~~~~~~
 
 The coefficients adapt by sign-error LMS. Each basis is correlated with the
-sign of an error taken from the corrected output through a high-pass filter,
-the tenth difference. The filter removes a wanted signal that lies low in the
-band, so what reaches the error is the intermodulation that the correction
-has not yet removed. The update settles where the correction best cancels
-the distortion in the filter's band, which is close to, but not exactly at,
-the distortion's own coefficients, because the bases are powers of the
-distorted input. For output sample n the error is
+sign of an error taken from the corrected output through the error filter.
+Software places the filter's zeros on the wanted signal (``EFILT``), so that
+what reaches the error is the intermodulation that the correction has not yet
+removed, wherever in the band the wanted signal lies. The update settles where
+the correction best cancels the distortion in the filter's pass band, which is
+close to, but not exactly at, the distortion's own coefficients, because the
+bases are powers of the distorted input.
+
+The filter is a cascade of five sections. Section k has a zero pair at the
+frequency f_k where 2 cos(2 pi f_k) = a_k, and a_k is the signed field A_k of
+``EFILT`` divided by 4, so a_k runs from -2 to 2 in steps of 1/4 (a field
+outside -8 to 8 acts as -8 or 8). For the eight outputs of a sampled word
+(phases 0 to 7, output samples n = 8w to 8w+7) the filter starts from the
+word and the five samples on either side, scaled by 2^5, and each section
+shortens the span by one sample at each end:
 
 .. code-block:: text
 
-   e[n] = 252 y[n] - 210 (y[n-1] + y[n+1]) + 120 (y[n-2] + y[n+2])
-          - 45 (y[n-3] + y[n+3]) + 10 (y[n-4] + y[n+4]) - (y[n-5] + y[n+5])
+   u_0[m] = 32 y[m]                                   m = 8w-5 .. 8w+12
+   u_k[m] = floor((A_k u_(k-1)[m] - 4 u_(k-1)[m-1] - 4 u_(k-1)[m+1] + 8) / 16)    k = 1..4
+   e[n]   = floor((A_5 u_4[n] - 4 u_4[n-1] - 4 u_4[n+1]) / 16) + d[n]
 
-with y the 14-bit output samples as integers. The filter's gain at frequency
-f (in cycles per sample) is (2 sin(pi f))^10: 1,024 at f = 1/2, 32 at 1/4,
-0.069 at 1/8 and 8.1e-5 at 1/16. The sign is taken of e[n] + d[n] modulo
-2^16, read as a 16-bit two's complement number, and is +1, 0 or -1. The
-dither d[n] keeps a skewed error from biasing the update. It is the low 10
-bits, as a two's complement number (-512 to 511), of a 16-bit LFSR that
-holds 0xACE1 after every edge at which the top core logic is in reset and
-otherwise shifts left by one at every edge, taking bit 15 xor bit 13 xor bit
-12 xor bit 10 into bit 0. The sum wraps only when e[n] reaches about 32,000,
-for example with 32 LSB of output at f = 1/2, far outside the conditions
-below.
+with y the 14-bit output samples as integers and d[n] the dither. The sign of
+e[n] is +1, 0 or -1. Apart from rounding the gain at frequency f (in cycles
+per sample) is
+
+.. code-block:: text
+
+   H(f) = (a_1 - 2 cos 2 pi f)/4 * (a_2 - 2 cos 2 pi f)/4 * ... * (a_5 - 2 cos 2 pi f)/4
+
+No section's gain exceeds one, so e[n] never overflows. The zero of each a_k
+is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - a_k
+     - 2
+     - 1.75
+     - 1.5
+     - 1.25
+     - 1
+     - 0.75
+     - 0.5
+     - 0.25
+     - 0
+   * - f_k
+     - 0
+     - 0.080
+     - 0.115
+     - 0.143
+     - 0.167
+     - 0.189
+     - 0.210
+     - 0.230
+     - 0.25
+
+A negative a_k puts the zero at 1/2 - f_k. After reset every a_k is 2, so H(f)
+= sin(pi f)^10: 1 at f = 1/2, 0.031 at 1/4, 6.7e-5 at 1/8 and 7.4e-15 at
+0.0123. Apart from rounding e[n] is then (252 y[n] - 210 (y[n-1] + y[n+1]) +
+120 (y[n-2] + y[n+2]) - 45 (y[n-3] + y[n+3]) + 10 (y[n-4] + y[n+4]) - (y[n-5]
++ y[n+5])) / 32, the error of earlier releases scaled by 1/32.
+
+The dither d[n] keeps a skewed error from biasing the sign, since the mean
+of the sign times the basis's mean pushes the coefficient on. The last
+section rounds down and adds d[n], 0 or 1, so the error has a mean of zero
+against the exact quotient. The dither is small (1/32 of an output LSB),
+because larger dither slows the odd-order terms, whose products leave little
+in the filter's band. d[n] for phase p is bit 0 of a 16-bit LFSR after edge
+t0+17+p. The LFSR holds 0xACE1 after every edge at which the top core logic
+is in reset and otherwise shifts left by one at every edge, taking bit 15
+xor bit 13 xor bit 12 xor bit 10 into bit 0.
 
 Each tile keeps one 24-bit accumulator per term, and one word in 16 feeds
 them, so that one filter serves all eight phases. The top counts
@@ -214,54 +262,84 @@ which the top core logic is in reset. A word with stage 0 at edge t0 is
 sampled when that counter held 0 after edge t0+9. A sampled word w counts
 only when words also arrived with stage 0 at edges t0-1 and t0+1 (its
 neighbours w-1 and w+1 in the sample sequence), so that the error of all its
-samples is known. The top takes the three words' outputs at edge t0+16.
-Phase p of word w uses the dither that the LFSR holds after edge t0+17+p.
-At edge t0+27 accumulator k of tile p adds ``s[8w+p] * b_k[8w+p]``, if e_k
-is 1 for word w and ``CTRL.ADAPT`` was 1 after edge t0+25. A core reset
-clears the accumulators and drops every contribution that has not been
-added. An input whose valid words never come in three consecutive cycles
-around a sampled word (``adc_valid`` high every other cycle, for example)
-gives no contributions, and the coefficients then stay as they are.
+samples is known. The top takes the three words' outputs and the ``EFILT``
+value held after edge t0+15 at edge t0+16. At edge t0+27 accumulator k of
+tile p adds ``s[8w+p] * b_k[8w+p]``, if e_k is 1 for word w and
+``CTRL.ADAPT`` was 1 after edge t0+25. A core reset clears the accumulators
+and drops every contribution that has not been added. An input whose valid
+words never come in three consecutive cycles around a sampled word
+(``adc_valid`` high every other cycle, for example) gives no contributions,
+and the coefficients then stay as they are.
 
-Adaptation converges near the distortion under three conditions:
+Adaptation converges near the distortion under four conditions:
 
-- The wanted signal must leave little in the error, because the odd-order
-  bases correlate with its leakage. Below f = 1/8 the filter passes at most
-  0.069 of it, 83 dB under its peak gain. A symmetric wanted signal has no
-  power at its own second-order products, so its leakage does not bias the
-  even-order terms.
-- The products of each enabled term must reach the filter's upper band,
-  above about f = 1/4. Third-order products reach three times the signal's
-  frequencies and second-order ones only twice, so an even-order term learns
-  slowly unless the wanted signal reaches toward f = 1/8 or above.
-- Two terms that are nearly equal over that band, such as x[n]^3 and
+- H(f) must not be negative at any frequency, or the update runs away. So
+  every a_k strictly between -2 and 2 must appear an even number of times,
+  making a double zero, and so must a_k = -2. a_k = 2 may appear any number
+  of times, and with five sections at least one section is at 2.
+- The zeros must cover the wanted signal, because the odd-order bases
+  correlate with its leakage. The settings of the cases below leave at most
+  3.7e-4 of the filter's peak gain at the wanted tones. Five sections give
+  two double zeros besides the one at zero frequency, so some setting meets
+  that bound for a single tone anywhere in the band, or for a band up to
+  about 0.03 cycles a sample wide, but for only about half of all pairs of
+  tones more than 0.02 apart. Where no setting covers the wanted signal,
+  ``CTRL.ADAPT`` must stay clear.
+- The products of each enabled term must reach the pass band, away from the
+  zeros. Zero frequency, where every even-order basis has its mean, is
+  always a zero. A term whose products all fall near the zeros is not
+  observed, and its coefficient walks slowly (x[n]^2 in the first case
+  below, by about 5e-6 an epoch in the reference model). Where such a term's
+  error is lopsided, it can also run away, as x[n]^2 did for tones at 0.06
+  and 0.11 with the reset filter, at one phase pair of six in analysis.
+- Two terms that are nearly equal over the pass band, such as x[n]^3 and
   x[n-1]^2 x[n] for a signal low in the band, share the correction, and
   their coefficients can drift together along their difference.
 
-Noise in the upper band slows the update. Where the enabled terms cannot
-cancel the distortion exactly, it can also move the point where the update
-settles. The testbench holds the design to two cases, each with a valid word
-every cycle and s[n] = 0.3 sin(2 pi f1 n + p1) + 0.3 sin(2 pi f2 n + p2), n
-counted from the first word of the case, rounded to 12 bits (ties to even):
+A setting whose peak gain is low (0.024 for the fourth case below) keeps
+less of the error's resolution, and noise in the pass band slows the update.
+Where the enabled terms cannot cancel the distortion exactly, noise can also
+move the point where the update settles. The testbench holds the design to
+four cases. Each starts after both resets with ``EFILT`` and the terms
+written, then a KCMD write of set 0 (the gain state) with coefficients 0,
+every ring lag 16 and the listed terms enabled, then ``CTRL`` = CORRECT,
+ADAPT and STEP. Epoch 1 is the first epoch that ends after that write. Every
+cycle brings a valid word, with s[n] = A sin(2 pi f1 n + p1) + A sin(2 pi f2
+n + p2), n counted from the first word of the case, and x = s or x = s +
+0.05 s^2 + 0.05 s^3 from the unrounded s, rounded to 12 bits (ties to even).
+The coefficients are read after every epoch:
 
 .. list-table::
    :header-rows: 1
 
    * - Input
+     - a_1 to a_5 (``EFILT``)
      - Terms and settings
      - Requirement
-   * - x = s, f1 = 0.0123, f2 = 0.0377, p1 = 2.5914, p2 = 2.5618
-     - x[n]^2, x[n]^3, x[n-1]^2 x[n] and x[n-2]^3 from coefficients 0,
-       ``CTRL.STEP`` = 5
+   * - x = s, A = 0.3, f1 = 0.0123, f2 = 0.0377, p1 = 2.5914, p2 = 2.5618
+     - 2, 2, 2, 2, 2 (0x00842108)
+     - x[n]^2, x[n]^3, x[n-1]^2 x[n] and x[n-2]^3, ``CTRL.STEP`` = 5
      - every coefficient within 0.01 of zero for 60 epochs
-   * - x = s + 0.05 s^2 + 0.05 s^3, amplitudes 0.35 in place of 0.3,
-       f1 = 0.12, f2 = 0.15, p1 = 3.1028, p2 = 3.0307
-     - x[n]^2 and x[n]^3 from coefficients 0, ``CTRL.STEP`` = 0
-     - both coefficients within 0.0125 of 0.05 from epoch 30 on
+   * - x = s + 0.05 s^2 + 0.05 s^3, A = 0.35, f1 = 0.12, f2 = 0.15, p1 = 3.1028, p2 = 3.0307
+     - 2, 2, 2, 2, 2 (0x00842108)
+     - x[n]^2 and x[n]^3, ``CTRL.STEP`` = 0
+     - both coefficients within 0.0125 of 0.05 from epoch 30 to 40
+   * - x = s, A = 0.35, f1 = 0.16, f2 = 0.23, p1 = 3.1028, p2 = 3.0307
+     - 1, 1, 1/4, 1/4, 2 (0x00808484)
+     - x[n]^2 and x[n]^3, ``CTRL.STEP`` = 0
+     - both coefficients within 0.01 of zero for 60 epochs
+   * - x = s + 0.05 s^2 + 0.05 s^3, A = 0.35, f1 = 0.21, f2 = 0.33, p1 = 3.1028, p2 = 3.0307
+     - 1/2, 1/2, -1, -1, 2 (0x008E7042)
+     - x[n]^2 and x[n]^3, ``CTRL.STEP`` = 0
+     - both coefficients within 0.0125 of 0.05 from epoch 30 to 60, and the
+       output closer to s than the input was
 
-In the second case the update settles near 0.043 for x[n]^2 and 0.050 for
-x[n]^3. The 0.15 tone lies above f = 1/8, where the filter passes 0.38 of it,
-and the x[n]^3 coefficient still settles within the tolerance.
+The zeros of the third case lie at 1/6 and 0.230, those of the fourth at
+0.210 and 1/3, each double, with one more at zero frequency. "Closer" is the
+rms distance from 2048 s over the 1,024 cycles after epoch 60. In the
+reference model the second case settles near 0.044 for x[n]^2 and 0.050 for
+x[n]^3, and the fourth near 0.046 and 0.051, with the output 2.0 LSB rms
+from s against 21.8 LSB at the input.
 
 An epoch is 1,024 cycles. The top counts cycles in a 10-bit epoch counter
 that reset and restarts set to zero. A boundary happens at edge b when the
@@ -412,6 +490,11 @@ the ``axi_clk`` domain except STATUS, which reads core registers directly.
      - RO, core
      - [0] LOADED, [13:8] LOADED_INDEX, [21:16] GAIN
      - 
+   * - 0x00C
+     - EFILT
+     - RW
+     - [4:0] A_1, [9:5] A_2, [14:10] A_3, [19:15] A_4, [24:20] A_5, each 4 a_k in two's complement
+     - 0x00842108
    * - 0x010 + 4k, k = 0..7
      - TERMk
      - RW

@@ -8,8 +8,8 @@ samples to the channelizer, exactly 16 cycles later, so it sustains 8.5 GS/s
 at 1.0625 GHz. A selected-term Volterra model regenerates the second- and
 third-order intermodulation of the LNA and ADC from delayed samples and
 subtracts it. Sign-error LMS keeps the coefficients tracking, with an error
-taken from the corrected output's upper band, where the wanted signal is
-absent and the remaining intermodulation shows.
+taken from the corrected output through a filter whose zeros software puts
+on the wanted signal, so that only the remaining intermodulation shows.
 
 The design has two sign-off levels. ``nlc_tile`` computes one output phase
 and is hardened once and placed eight times (``u_tile0`` to ``u_tile7``).
@@ -49,43 +49,81 @@ Correlating each basis with the sign of the whole output does not find the
 distortion. The output is mostly the wanted signal, so for an odd-order
 basis sign(y) b is about |x|^3 in nearly every sample and the coefficient
 walks to its limit, and for an even-order basis and a symmetric signal the
-product averages to zero. So the error is the output's tenth difference,
-whose gain (2 sin(pi f))^10 is 1,024 at half the sample rate and 83 dB below
-that at f = 1/8. A wanted signal below f = 1/8 leaves almost nothing in it,
-while the products of the second- and third-order terms, which reach two and
-three times the signal's frequencies, pass. The update then settles where
-the correction best cancels the distortion in that band. The interface gives
-the exact filter, the input conditions and the two cases that the testbench
-checks.
+product averages to zero. The error must come from a part of the band that
+the wanted signal leaves free. A fixed band does not serve a full-band
+digitizer, whose transponders can lie anywhere, and the frequency plan is
+known to software, not to the design. So the error is the output through a
+filter whose zeros software sets (``EFILT``), one pair per section of a
+five-section cascade. Section k multiplies by (a_k - 2 cos 2 pi f)/4, with
+a_k from -2 to 2 in steps of 1/4, which puts its zeros anywhere from 0 to
+1/2 cycles a sample in 17 steps (0, 0.080, 0.115, 0.143, 1/6 and so on to
+1/2). After reset every a_k is 2, which is the error of earlier releases,
+the output's tenth difference. The interface gives the exact arithmetic, the
+rules for a setting and four cases.
+
+A programmable filter with a multiplier per tap would let software place
+any band, but it costs several multipliers, and rounded taps leave a stop
+band far shallower than exact zeros do. The update correlates the
+unfiltered basis with the filtered error, so it is a least-squares fit
+weighted by H(f), not by H(f)^2, and leakage of the wanted signal through a
+shallow stop band moves the odd-order coefficients. Sections with exact
+integer arithmetic have exact zeros, and the coarse grid of a_k needs only a
+shift or two of the sample. Five sections reach the interface's four cases:
+a double zero on each wanted tone of the last two cases, the zeros at zero
+frequency for the first two, and one section at a_k = 2 in every case (which
+keeps zero frequency, where every even-order basis has its mean, out of the
+error) leave at most 3.7e-4 of the peak gain on the tones. Five sections
+cover one tone anywhere, or a band about 0.03 cycles a sample wide, but
+only about half of all pairs of distant tones, and more sections would
+need more units in the same ten edges. The synthesized
+error unit is larger than the fixed filter's, and the section on the size of
+the top's own logic gives the figures.
+
+Two rules follow from the update being a fit weighted by H(f). H(f) must not
+be negative anywhere, or the update runs away, so every a_k between -2 and 2
+and a_k = -2 come in pairs (double zeros), and the zeros must cover the
+wanted signal. For a signal that fills a band, the zeros are spread over it,
+and a band between two zeros also sees little (a_k = 2, 2, 2, 1, 1, with
+zeros at 0 and 1/6, leaves at most 6e-5 of the peak from 0.10 to 0.13).
 
 A sign taken of a skewed error drifts. When an even-order residual makes
 the error's distribution lopsided, the mean of its sign is not zero, and
-that mean times the mean of x^2 pushes the coefficient on. In analysis with
-two 0.35 tones at 0.06 and 0.11 and no noise, x^2 and x^3 climbed to 0.61 and
-0.23 by epoch 400 (``runs/2026-12-27-lms-error.rst``). Uniform dither of -512
-to 511 added ahead of the sign, from a 16-bit LFSR, makes the sign's mean
-follow the error's, and the same case ended at 0.046 and 0.044.
+that mean times the mean of x^2 pushes the coefficient on. So the last
+section rounds down and adds 0 or 1 from a 16-bit LFSR, which gives the
+error a mean of zero against the exact quotient. A dither of -2 to 1 had a
+mean of -1/2 and pulled x^2 down in every case, and a wider one slowed x^3
+in the fourth interface case, whose filter output near its fixed point is
+only a few units.
 
-The filter needs five samples on either side, from the words before and
-after. It works modulo 2^16, which wraps only for output far outside the
-conditions of adaptation and costs 50 um2 less than the 24 bits of an exact
-result. Eight filters, one a phase, would cost about 3,000 cells by our
-estimate in a top that is near its utilization ceiling, so we
-form the error for one word in 16 with one filter. The LMS unit marks the
-sampled word at stage 10 on a broadcast line to the tiles (``lms_sample``).
-At its stage 16 edge the error unit, which reads the output collect and
-transport registers and so sits with them, copies the word's eight outputs
-and the five on either side into an 18-sample window. The window shifts by
-one sample a cycle, and the filter takes two register stages a phase, so
-phase p's sign is ready at stage 18+p and all eight reach the tiles from a
-register at stage 26, two bits a tile (``lms_error``, nonzero and negative),
-zero in every other cycle. Each tile holds the sampled word's bases and term
-enables from stage 12. Its pin register takes the sign at stage 27, the edge
-at which the interface counts the add, and the accumulator register follows
-one edge later. That is the edge at which the next sampled word's bases
-replace the held ones, so the accumulators still read the old ones. One word in 16 gives each term 512 products an epoch, so for
-the same speed ``CTRL.STEP`` must be 4 smaller than a full-rate update would
-need.
+The cascade works on the sampled word and the five samples on either side,
+scaled by 2^5 and 20 bits wide. Each section forms (A u[i] - 4 u[i-1] - 4
+u[i+1] + 8)/16 with A = 4 a_k, a shift of u, so its gain is at most one and
+the window never overflows. Eight section units work on half of the
+window's 16 inner positions at a time, one section in two edges, so the
+five sections take edges 17 to 26. The window's inner positions sit in two
+banks of eight that swap at every section edge, so each half is in front of
+the units in turn without multiplexers, and the value that the low half
+overwrote at its edge waits in one register for the high half. Eight
+filters, one a phase, would cost far more in a top that is near its
+utilization ceiling, so we form the error for one word in 16 with one
+filter. The LMS unit marks the sampled word at stage 10 on a broadcast line
+to the tiles (``lms_sample``). At its stage 15 and 16 edges the error unit,
+which reads the output collect and transport registers and so sits with
+them, copies the previous word's last five outputs, the word's eight and
+the next word's first five, and takes the ``EFILT`` setting. Phases 0 to 3
+are finished at stage 25 and phases 4 to 7 at stage 26, and all eight signs
+reach the tiles from a register at stage 26, two bits a tile
+(``lms_error``, nonzero and negative), zero in every other cycle. Each tile
+holds the sampled word's bases and term enables from stage 12. Its pin
+register takes the sign at stage 27, the edge at which the interface counts
+the add, and the accumulator register follows one edge later. That is the
+edge at which the next sampled word's bases replace the held ones, so the
+accumulators still read the old ones. The tile registers the epoch and
+restart strobes at its pins in the same way, so its snapshot and its clear
+act one edge after the boundary and the restart edges, in step with the
+add. One word in 16 gives each term 512
+products an epoch, so for the same speed ``CTRL.STEP`` must be 4 smaller
+than a full-rate update would need.
 
 A set change now settles for 27 cycles. The first word of a new set has
 outputs of the old set in its error window, so its contribution lands at
@@ -180,8 +218,9 @@ Top:
   delay;
 - the LMS unit: epoch counter, sample counter, snapshot readout, 27-bit sum,
   shift, 24-bit saturating update and commit;
-- the LMS error unit: the sampled word's window, the tenth-difference filter
-  and the sign register toward the tiles;
+- the LMS error unit: the sampled word's window, the five-section error
+  filter with its eight section units, and the sign register toward the
+  tiles;
 - the AXI4-Lite register block on ``axi_clk`` and the request handshake into
   the core;
 - reset distribution for both domains;
@@ -535,13 +574,17 @@ cell area that the floorplan counted.
 The LMS error unit came after the freeze, on the same outline, because the
 error of the frozen design could not find the distortion. With it, and with
 the LMS sums and the error filter mapped as modules of their own for speed,
-the top's synthesized cell area goes from 2,799 to 3,271 um2 (23,426 cells,
-counted with scan flip-flops), so the top starts at 60.1% of its placeable
-area with the clones counted, and the floorplan check expects 59% (+-2). The ceiling of the
-final database stays at 62.4%, 1.2 times the 52% of the requirements, which
-leaves a tenth of the cell area for repair, clock tree and hold buffers
-where the freeze allowed a fifth. The tile lost the stage 12 and 13 basis
-registers and starts at 59.2%.
+the top's synthesized cell area went from 2,799 to 3,271 um2 (23,426 cells,
+counted with scan flip-flops), a start at 60.1% of the placeable area with
+the clones counted. The error filter with software-set zeros takes the
+error unit from 421 to 886 um2 in synthesis (7,600 cells, 441 flip-flops),
+because its eight section units each add four 24-bit terms in one cycle,
+and the top's own logic to 3,765 um2 (27,617 cells), so the top now starts
+at 68.9% (``make outline``). The floorplan check keeps the 59% (+-2) of
+the start before this change, so it fails. The ceiling of the final database stays at 62.4%, 1.2 times the 52%
+of the requirements, so the top cannot meet it and its utilization is a
+listed miss. The tile lost the stage 12 and 13 basis registers and starts
+at 59.2%.
 
 .. list-table::
    :header-rows: 1
