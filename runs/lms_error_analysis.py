@@ -1,6 +1,7 @@
 """Word-level analysis of the LMS update: bit-true products, corrections and
 errors, one coefficient update per epoch, not the cycle model."""
 
+import itertools
 import os
 import sys
 
@@ -179,6 +180,30 @@ if __name__ == "__main__":
                 worst = [judge(case_run(case, epochs, pair, kind=kind), targets, case[5]).split()[1]
                          for _, pair in PAIRS]
                 print("%-7s %-15s worst over six phase pairs: %s" % (kind, case[0], " ".join(worst)))
+    elif mode == "coverage":
+        # every legal setting: a_k on the 1/4 grid, each value but 2 an even number of times
+        grid = [step / 4 for step in range(-8, 9)]
+        settings = [combo for combo in itertools.combinations_with_replacement(grid, 5)
+                    if all(combo.count(a) % 2 == 0 for a in set(combo) if a != 2)]
+        f = np.linspace(0, 0.5, 2001)
+        gains = np.array([response(sections, f) for sections in settings])
+        relative = gains / gains.max(1, keepdims=True)
+        print("%d legal settings" % len(settings))
+        best = relative.min(0)
+        print("single tones: worst best leakage %.2e (at f = %.3f)" % (best.max(), f[best.argmax()]))
+        for width in (0.02, 0.03, 0.04, 0.06, 0.10):
+            worst = 0.0
+            for centre in np.arange(width / 2, 0.5 - width / 2 + 1e-9, 0.005):
+                inside = (f >= centre - width / 2) & (f <= centre + width / 2)
+                worst = max(worst, relative[:, inside].max(1).min())
+            print("band %.2f wide: worst best leakage %.2e" % (width, worst))
+        total = covered = 0
+        for f1 in np.arange(0.02, 0.49, 0.01):
+            for f2 in np.arange(f1 + 0.02, 0.49, 0.01):
+                pair = np.maximum(relative[:, int(round(f1 * 4000))], relative[:, int(round(f2 * 4000))])
+                total += 1
+                covered += pair.min() <= 3.7e-4
+        print("tone pairs on a 0.01 grid, 0.02 or more apart: %d of %d within 3.7e-4" % (covered, total))
     elif mode == "reset":
         for case in CASES[2:]:
             targets = DISTORTION if case[3][0] else None
@@ -250,4 +275,4 @@ if __name__ == "__main__":
                 values = [c / float(1 << 23) for c in cycle_run.model.wc.coefficients[:2]]
                 print("model, 0.06/0.11 distorted, epoch %d: %s" % (epoch, " ".join("%+.4f" % v for v in values)))
     else:
-        sys.exit("modes: interface dither reset inverted clean long skewed second inband noise high model")
+        sys.exit("modes: interface dither coverage reset inverted clean long skewed second inband noise high model")
