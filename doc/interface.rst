@@ -262,8 +262,8 @@ which the top core logic is in reset. A word with stage 0 at edge t0 is
 sampled when that counter held 0 after edge t0+9. A sampled word w counts
 only when words also arrived with stage 0 at edges t0-1 and t0+1 (its
 neighbours w-1 and w+1 in the sample sequence), so that the error of all its
-samples is known. The top takes the three words' outputs and the ``EFILT``
-value held after edge t0+15 at edge t0+16. At edge t0+27 accumulator k of
+samples is known. The top takes the ``EFILT`` value held after edge t0+14
+at edge t0+15 and the three words' outputs at edge t0+16. At edge t0+27 accumulator k of
 tile p adds ``s[8w+p] * b_k[8w+p]``, if e_k is 1 for word w and
 ``CTRL.ADAPT`` was 1 after edge t0+25. A core reset clears the accumulators
 and drops every contribution that has not been added. An input whose valid

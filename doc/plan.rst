@@ -103,7 +103,10 @@ window's 16 inner positions at a time, one section in two edges, so the
 five sections take edges 17 to 26. The window's inner positions sit in two
 banks of eight that swap at every section edge, so each half is in front of
 the units in turn without multiplexers, and the value that the low half
-overwrote at its edge waits in one register for the high half. Eight
+overwrote at its edge waits in one register for the high half. The
+section's controls (the shifts and signs of a_k, and which half) are
+decoded one edge ahead and registered, because decoding them on the edge
+that uses them left the first placement 429 ps short at the units. Eight
 filters, one a phase, would cost far more in a top that is near its
 utilization ceiling, so we form the error for one word in 16 with one
 filter. The LMS unit marks the sampled word at stage 10 on a broadcast line

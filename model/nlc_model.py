@@ -123,7 +123,7 @@ ZERO_WORD = KernelWord([0] * MAX_TERMS, [0] * NUM_RINGS, 0)
 class Word:
     """An input word on its way from stage 0 to the LMS accumulators."""
 
-    __slots__ = ("data", "out", "unknown", "terms", "bases", "deltas", "adapt", "sampled")
+    __slots__ = ("data", "out", "unknown", "terms", "bases", "deltas", "adapt", "sampled", "efilt")
 
     def __init__(self, data):
         self.data = data
@@ -133,6 +133,7 @@ class Word:
         self.bases = ()
         self.deltas = None
         self.adapt = 0
+        self.efilt = None
         self.sampled = False
 
 
@@ -317,9 +318,12 @@ class NlcModel:
             self.sample_count = (self.sample_count + 1) % SAMPLE_SPACING
             self.dither = dither_step(self.dither)
 
-        # stage 16 takes the error of a sampled word whose neighbours
-        # arrived in the cycles next to it, with the filter setting held
-        # before the edge; phase p gets the dither held after edge t0+17+p
+        # stage 15 takes the filter setting held after edge t0+14, and stage
+        # 16 the error of a sampled word whose neighbours arrived in the
+        # cycles next to it; phase p gets the dither held after edge t0+17+p
+        word = pipe[15]
+        if word is not None:
+            word.efilt = axi_old["efilt"]
         word = pipe[16]
         if word is not None and word.sampled and pipe[15] is not None and pipe[17] is not None:
             dithers = []
@@ -328,7 +332,7 @@ class NlcModel:
                 state = dither_step(state)
                 dithers.append(state & 1)
             word.deltas = self._error_deltas(pipe[17], word, pipe[15], dithers,
-                                             filter_sections(axi_old["efilt"]))
+                                             filter_sections(word.efilt))
 
         # stage 25 samples CTRL.ADAPT
         word = pipe[25]

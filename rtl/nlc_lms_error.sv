@@ -68,11 +68,11 @@ module nlc_lms_error
     end
   end
 
-  // filter setting, taken with the window and clipped to -8..8
+  // filter setting, taken one edge ahead of the window and clipped to -8..8
   logic [ERROR_SECTIONS-1:0][ERROR_A_BITS-1:0] section_a;
 
   always_ff @(posedge core_clk) begin
-    if (sample_stage[15]) begin
+    if (sample_stage[14]) begin
       for (int k = 0; k < ERROR_SECTIONS; k++) begin
         if ($signed(error_filter[k]) > A_MOST) begin
           section_a[k] <= A_MOST;
@@ -86,56 +86,89 @@ module nlc_lms_error
   end
 
   // schedule: section k on the low half at stage 16+2k, high half at 17+2k
-  logic                           low_half;
-  logic                           high_half;
-  logic                           last_section;
-  logic signed [ERROR_A_BITS-1:0] a;
+  // The section's controls are decoded from the stages that the next edge
+  // loads and are registered, so that the units start from flip-flops.
+  logic [25:16]                   next_stage;
+  logic                           next_low;
+  logic                           next_high;
+  logic signed [ERROR_A_BITS-1:0] next_a;
+
+  assign next_stage = {error_stage[24:16], capture};
 
   always_comb begin
-    low_half = 1'b0;
-    high_half = 1'b0;
-    a = '0;
+    next_low = 1'b0;
+    next_high = 1'b0;
+    next_a = '0;
     for (int k = 0; k < ERROR_SECTIONS; k++) begin
-      if (error_stage[16+2*k]) begin
-        low_half = 1'b1;
-        a = section_a[k];
+      if (next_stage[16+2*k]) begin
+        next_low = 1'b1;
+        next_a = section_a[k];
       end
-      if (error_stage[17+2*k]) begin
-        high_half = 1'b1;
-        a = section_a[k];
+      if (next_stage[17+2*k]) begin
+        next_high = 1'b1;
+        next_a = section_a[k];
       end
     end
   end
 
-  assign last_section = error_stage[16+2*ERROR_SECTIONS-2] || error_stage[16+2*ERROR_SECTIONS-1];
-
   // a * u as two terms: |a| = first + second, 7 as 8 - 1
+  logic [3:0] magnitude;
+  logic [2:0] next_first_shift;
+  logic       next_first_used;
+  logic [1:0] next_second_shift;
+  logic       next_second_used;
+  logic       next_second_negative;
+
+  assign magnitude = next_a[ERROR_A_BITS-1] ? 4'(-next_a) : 4'(next_a);
+
+  always_comb begin
+    next_first_used = 1'b1;
+    next_second_used = 1'b0;
+    next_second_negative = 1'b0;
+    next_first_shift = '0;
+    next_second_shift = '0;
+    case (magnitude)
+      4'd0: next_first_used = 1'b0;
+      4'd1: next_first_shift = 3'd0;
+      4'd2: next_first_shift = 3'd1;
+      4'd3: begin next_first_shift = 3'd1; next_second_used = 1'b1; end
+      4'd4: next_first_shift = 3'd2;
+      4'd5: begin next_first_shift = 3'd2; next_second_used = 1'b1; end
+      4'd6: begin next_first_shift = 3'd2; next_second_used = 1'b1; next_second_shift = 2'd1; end
+      4'd7: begin next_first_shift = 3'd3; next_second_used = 1'b1; next_second_negative = 1'b1; end
+      default: next_first_shift = 3'd3;
+    endcase
+  end
+
+  logic       low_half;
+  logic       high_half;
+  logic       last_section;
   logic [2:0] first_shift;
   logic       first_used;
   logic [1:0] second_shift;
   logic       second_used;
-  logic       second_negative;
-  logic [3:0] magnitude;
+  logic       invert_first;
+  logic       invert_second;
 
-  assign magnitude = a[ERROR_A_BITS-1] ? 4'(-a) : 4'(a);
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      low_half <= 1'b0;
+      high_half <= 1'b0;
+      last_section <= 1'b0;
+    end else begin
+      low_half <= next_low;
+      high_half <= next_high;
+      last_section <= next_stage[16+2*ERROR_SECTIONS-2] || next_stage[16+2*ERROR_SECTIONS-1];
+    end
+  end
 
-  always_comb begin
-    first_used = 1'b1;
-    second_used = 1'b0;
-    second_negative = 1'b0;
-    first_shift = '0;
-    second_shift = '0;
-    case (magnitude)
-      4'd0: first_used = 1'b0;
-      4'd1: first_shift = 3'd0;
-      4'd2: first_shift = 3'd1;
-      4'd3: begin first_shift = 3'd1; second_used = 1'b1; end
-      4'd4: first_shift = 3'd2;
-      4'd5: begin first_shift = 3'd2; second_used = 1'b1; end
-      4'd6: begin first_shift = 3'd2; second_used = 1'b1; second_shift = 2'd1; end
-      4'd7: begin first_shift = 3'd3; second_used = 1'b1; second_negative = 1'b1; end
-      default: first_shift = 3'd3;
-    endcase
+  always_ff @(posedge core_clk) begin
+    first_shift <= next_first_shift;
+    first_used <= next_first_used;
+    second_shift <= next_second_shift;
+    second_used <= next_second_used;
+    invert_first <= next_a[ERROR_A_BITS-1];
+    invert_second <= next_a[ERROR_A_BITS-1] ^ next_second_negative;
   end
 
   // dither
@@ -178,12 +211,8 @@ module nlc_lms_error
 
   // Rounding adds 8 in every section but the last, where the dither takes its
   // place, and each inverted term or side needs its +1.
-  logic       invert_first;
-  logic       invert_second;
   logic [4:0] offset;
 
-  assign invert_first = a[ERROR_A_BITS-1];
-  assign invert_second = a[ERROR_A_BITS-1] ^ second_negative;
   assign offset = (last_section ? 5'd2 : 5'd10) + 5'(invert_first) + 5'(invert_second);
 
   // window

@@ -65,8 +65,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Each ring SRAM draws about 16 mA through 44 M4 pins per net that run across
 # its whole width. Its own M5 straps, one per net every 1.08 um, tap each
 # pin seven or eight times and hand the current to the M6 straps above.
+# The top halo stops 3 nm short of the rail of the first row above ring 1,
+# so the top grid's M5 straps reach that rail, which 1.08 um left hanging on
+# one via stack at the west edge (VDD drop 2.49% there, 1.98% with 0.972).
 define_pdn_grid -name ring -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 1.08 1.08 0.972}
 add_pdn_stripe -grid ring -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid ring -layers {M4 M5}
 add_pdn_connect -grid ring -layers {M5 M6}
