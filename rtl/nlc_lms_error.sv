@@ -211,9 +211,9 @@ module nlc_lms_error
 
   // Rounding adds 8 in every section but the last, where the dither takes its
   // place, and each inverted term or side needs its +1.
-  logic [4:0] offset;
+  logic [3:0] offset;
 
-  assign offset = (last_section ? 5'd2 : 5'd10) + 5'(invert_first) + 5'(invert_second);
+  assign offset = (last_section ? 4'd2 : 4'd10) + 4'(invert_first) + 4'(invert_second);
 
   // window
   // The window's 16 inner positions sit in two banks of eight, and the
@@ -254,14 +254,37 @@ module nlc_lms_error
     end
     assign centre = low_bank[u];
 
-    // Negated terms are inverted here and get their +1 in the constant.
+    // Negated terms are inverted here and get their +1 in the constant. The
+    // five terms go through three carry-save stages to one adder, because
+    // as a chain of adds they took 730 ps of the cycle after placement.
+    logic signed [SUM_BITS-1:0] scaled_first;
+    logic signed [SUM_BITS-1:0] scaled_second;
+    logic signed [SUM_BITS-1:0] left_side;
+    logic signed [SUM_BITS-1:0] right_side;
+    logic signed [SUM_BITS-1:0] constant;
+    logic signed [SUM_BITS-1:0] sum_one;
+    logic signed [SUM_BITS-1:0] carry_one;
+    logic signed [SUM_BITS-1:0] sum_two;
+    logic signed [SUM_BITS-1:0] carry_two;
+    logic signed [SUM_BITS-1:0] sum_three;
+    logic signed [SUM_BITS-1:0] carry_three;
+
     assign first_term = first_used ? SUM_BITS'(centre) <<< first_shift : '0;
     assign second_term = second_used ? SUM_BITS'(centre) <<< second_shift : '0;
-    assign total = (first_term ^ {SUM_BITS{invert_first}})
-                 + (second_term ^ {SUM_BITS{invert_second}})
-                 + ~(SUM_BITS'(left) <<< 2)
-                 + ~(SUM_BITS'(right) <<< 2)
-                 + SUM_BITS'(offset) + (SUM_BITS'(dither[u]) <<< 4);
+    assign scaled_first = first_term ^ {SUM_BITS{invert_first}};
+    assign scaled_second = second_term ^ {SUM_BITS{invert_second}};
+    assign left_side = ~(SUM_BITS'(left) <<< 2);
+    assign right_side = ~(SUM_BITS'(right) <<< 2);
+    assign constant = SUM_BITS'({dither[u], offset});
+
+    assign sum_one = scaled_first ^ scaled_second ^ left_side;
+    assign carry_one = ((scaled_first & scaled_second) | (scaled_first & left_side)
+                        | (scaled_second & left_side)) <<< 1;
+    assign sum_two = sum_one ^ carry_one ^ right_side;
+    assign carry_two = ((sum_one & carry_one) | (sum_one & right_side) | (carry_one & right_side)) <<< 1;
+    assign sum_three = sum_two ^ carry_two ^ constant;
+    assign carry_three = ((sum_two & carry_two) | (sum_two & constant) | (carry_two & constant)) <<< 1;
+    assign total = sum_three + carry_three;
     assign unit_result[u] = WINDOW_BITS'(total >>> 4);
   end
 

@@ -63,6 +63,14 @@ foreach inst $broadcast {
   incr copies [register_loads::split_register $inst 2 INVx2_ASAP7_75t_L]
 }
 puts "Cloned [llength $broadcast] broadcast registers: $copies copies"
+
+# LMS error unit's section controls
+# Each control bit sets a shift or a sign in all eight section units, about
+# 200 loads, and its buffer tree alone took 400 ps of the units' cycle at the
+# first placement of the unit. Its registers get a copy for every 32 loads,
+# each placed with its loads.
+set copies [clone_registers 32 {} {u_lms_error/*}]
+puts "Cloned LMS error controls: $copies copies"
 global_connect
 
 estimate_parasitics -placement
