@@ -215,6 +215,26 @@ module nlc_lms_error
 
   assign offset = (last_section ? 4'd2 : 4'd10) + 4'(invert_first) + 4'(invert_second);
 
+  // The last add of a section is a Kogge-Stone prefix adder, written out
+  // because the synthesized adder left the units 200 ps short at placement.
+  function automatic logic [SUM_BITS-1:0] prefix_sum(input logic [SUM_BITS-1:0] first,
+                                                     input logic [SUM_BITS-1:0] second);
+    logic [SUM_BITS-1:0] half;
+    logic [SUM_BITS-1:0] carry_out;
+    logic [SUM_BITS-1:0] carry_through;
+
+    half = first ^ second;
+    carry_out = first & second;
+    carry_through = half;
+    for (int distance = 1; distance < SUM_BITS; distance = distance * 2) begin
+      for (int i = SUM_BITS - 1; i >= distance; i--) begin
+        carry_out[i] = carry_out[i] | (carry_through[i] & carry_out[i-distance]);
+        carry_through[i] = carry_through[i] & carry_through[i-distance];
+      end
+    end
+    return half ^ {carry_out[SUM_BITS-2:0], 1'b0};
+  endfunction
+
   // window
   // The window's 16 inner positions sit in two banks of eight, and the
   // banks swap at every section edge: the units read the low bank and their
@@ -284,7 +304,7 @@ module nlc_lms_error
     assign carry_two = ((sum_one & carry_one) | (sum_one & right_side) | (carry_one & right_side)) <<< 1;
     assign sum_three = sum_two ^ carry_two ^ constant;
     assign carry_three = ((sum_two & carry_two) | (sum_two & constant) | (carry_two & constant)) <<< 1;
-    assign total = sum_three + carry_three;
+    assign total = prefix_sum(sum_three, carry_three);
     assign unit_result[u] = WINDOW_BITS'(total >>> 4);
   end
 
