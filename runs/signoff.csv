@@ -8,7 +8,7 @@ nlc_tile,excepted_endpoints,0
 nlc_tile,exceptions,1
 nlc_tile,hold_slack_ns,0.005715
 nlc_tile,period_ns,0.941
-nlc_tile,power_mw,13.5426
+nlc_tile,power_mw,13.5428
 nlc_tile,setup_slack_ns,0.016764
 nlc_tile,synth_cells,25260
 nlc_tile,timed_endpoints,11115

@@ -13,10 +13,11 @@ set chains [expr {$block_chain_count + $core_chains + $axi_chains}]
 # controls) get a copy for each further tile column after placement, and the
 # floorplan is judged with those clones counted. The outline was sized at
 # RTL freeze for 52%. The LMS error unit came after the freeze on the same
-# outline and brings the start to 59% (design plan, section Outline at RTL
-# freeze). The ceiling stays 1.2 times the 52% of the requirements, as in the
-# tile, since buffers may add a fifth to the cell area.
-set utilization_start 0.59
+# outline, and with its error filter of software-set zeros brings the start
+# to 69% (design plan, section Outline at RTL freeze). The ceiling stays 1.2
+# times the 52% of the requirements, as in the tile, since buffers may add a
+# fifth to the cell area, so the top now starts over it.
+set utilization_start 0.69
 set utilization_tolerance 0.02
 set utilization_ceiling [expr {1.2 * 0.52}]
 set utilization_reserve [list SDFHx1_ASAP7_75t_L [expr {3 * ($num_terms * 17 + 7)}]]

@@ -5,8 +5,9 @@ a full-band satellite digitizer, hardened in ASAP7 at 1.0625 GHz. Every cycle
 it takes eight 12-bit ADC samples and hands eight 14-bit corrected samples to
 the channelizer 16 cycles later. A selected-term Volterra model regenerates
 the second- and third-order intermodulation of the LNA and ADC, subtracts it,
-and keeps its coefficients tracking by sign-error LMS on the upper band of its
-own output. Eight correction tiles
+and keeps its coefficients tracking by sign-error LMS on its own output,
+taken through an error filter whose zeros software places on the wanted
+signal. Eight correction tiles
 (`nlc_tile`, one output phase each, hardened once and placed eight times) sit
 in a top (`nlc_top`) that holds the sample history, four delay rings of two
 SRAMs each, the kernel store and the AXI4-Lite registers.
@@ -20,11 +21,26 @@ timing of every action) and *Boylebrook-NLC design review*
 
 ## Targets and results
 
+The RTL changed again after release 18 (`runs/2026-12-28-lms-error-filter.rst`):
+the LMS error filter is now a cascade of five sections whose zeros software
+sets (`EFILT`), so that the error can come from wherever the wanted signal
+leaves the band free. The tile is unchanged. The table below is of the RTL
+before this change, except where this paragraph says otherwise. On the
+present RTL the bench passes (16 of 16 items, the `adapt` run with the
+interface's four cases), coverage is 99.7% of lines and 99.6% of branches,
+mutants 30 of 30 and 19 of 20 control, and the tile is signed off again
+("SIGNOFF PASS nlc_tile: 27 passed", setup +16.8 ps, hold +5.7 ps, 13.5 mW).
+The top's synthesis gives its own logic 3,765 um2 (27,478 cells), so it starts
+at 68.9% of its placeable area. LAYOUT_STATUS The top's power passes in the
+sign-off (184.98 mW on the release-18 layout), and its IR drop is over
+(VSS 2.78%, VDD 2.49%, the VDD figure since mended to 1.98% in analysis;
+`runs/2026-12-28-top-ir-grid-trials.rst`).
+
 The RTL changed after release 1.5 (`runs/2026-12-27-lms-error.rst`): the LMS
 error is now taken from the output's upper band by an error unit in the top,
 a KCMD operation completed before a core reset is answered with its own
 result, and B and R responses close with the ready outputs when `axi_rst_n`
-is sampled low. The column "Present RTL" gives what has run on it
+is sampled low. The column "RTL of release 18" gives what has run on it
 (`runs/2026-12-28-release-18.rst`, on the layout of
 `runs/2026-12-28-release-17.rst`): the bench, coverage and mutants of a CI
 run, syntheses, the tile laid out and signed off, and the top laid out to
@@ -36,7 +52,7 @@ nlc_tile: 27 passed" and "SIGNOFF OPEN nlc_top (not signed off): 28 passed;
 open: ir" (`runs/2026-12-27-top-slew-rounds.rst`), and release 1.5 gave the
 same on the same layout.
 
-| Target | Limit | Present RTL | Release 1.4 | Source |
+| Target | Limit | RTL of release 18 | Release 1.4 | Source |
 |---|---|---|---|---|
 | Throughput | at least 8.5 GS/s | 8.5016 GS/s | 8.5016 GS/s | bench, `test=workload` |
 | Latency, input register to output register | exactly 16 cycles | 16 | 16 | bench, every run |
@@ -65,7 +81,13 @@ same on the same layout.
 
 ## Status
 
-The design is not signed off. On the present RTL the tile is signed off
+The design is not signed off. On the present RTL, with the error filter of
+software-set zeros, the tile is signed off ("SIGNOFF PASS nlc_tile: 27
+passed", `runs/2026-12-28-lms-error-filter.rst`) and the top is being laid
+out again: LAYOUT_STATUS A whole sign-off of the top and `make signoff`
+from a clean checkout have not run on it.
+
+On the RTL of release 18 the tile is signed off
 ("SIGNOFF PASS nlc_tile: 27 passed", three times with the same figures:
 `runs/2026-12-28-release-16.rst`, `runs/2026-12-28-release-17.rst`,
 `runs/2026-12-28-release-18.rst`). The top's layout
@@ -87,10 +109,13 @@ misses, each in `signoff/pending`:
   those registers their RTL names, and the check alone (`--only rtl`)
   passed on the renamed database (4 of 18,606 points on random cycles, not
   proved); the whole sign-off has not run on it.
-- Power and IR drop: tool: the command refuses the locked limits' ring SRAM
-  `macro_mw` of 0.0 ("must be a macro of the layout, with a power above
-  zero"), so neither was judged on this layout. The last figures are
-  release 1.5's, below.
+- Power and IR drop: with the present locked limits (the ring SRAM model's
+  own 5.9 mW) the sign-off's power passes on this layout (184.98 mW) and
+  its IR drop is over: VDD 2.49% and VSS 2.78% against the top's 2.0%.
+  The VDD figure came from one row rail that the top grid missed, which a
+  smaller halo of the ring grid mends (1.98% in analysis). Sixteen grid
+  trials found none that meets 2.0% on both rails without closing most of
+  the M6 tracks over the ring SRAMs (`runs/2026-12-28-top-ir-grid-trials.rst`).
 
 Own checks on the same databases: `make flat-timing` fails on the same hold
 (-2.0 ps; setup +2.4 ps), `make flat-slew` fails (1,368 tile pins at SS),
@@ -295,7 +320,7 @@ path from `set_change_busy` running 205 um to `u_lms` and back
 from the output's upper band with an error unit in the top, the KCMD
 completion across a core reset, and the B and R valids at an AXI reset. The
 outline stayed as it was, so the top now starts at 60.1% of its placeable
-area instead of 52%, and the floorplan check expects 59% (+-2). After the
+area instead of 52% (68.9% with the error filter of software-set zeros, and the floorplan check expects 69% +-2). After the
 routed top's timing report of release 16 (`runs/2026-12-28-release-16.rst`),
 `9e030ca` sums the LMS snapshots by floorplan half, with the same result,
 and the top's synthesis maps `nlc_lms` and `nlc_lms_error` as modules of
@@ -324,7 +349,21 @@ checks, each with a run on a bad input that must fail:
 ## Known weaknesses
 
 - The top's sign-off misses under Status, each in `signoff/pending`.
-- On the present RTL the ECO stage's repair estimated setup +11.1 ps and
+- The error filter's five sections give two double zeros besides the one at
+  zero frequency. Some setting keeps any single tone, or a band about 0.03
+  cycles a sample wide, under 3.7e-4 of the filter's peak, but only 487 of
+  1,055 pairs of distant tones (`runs/lms_error_analysis.py coverage`);
+  adaptation must stay off for a wanted signal that no setting covers. A
+  term whose products fall near the zeros is not observed and walks slowly
+  (x^2 of the interface's first case, +0.0024 after 400 epochs in
+  analysis), and in the skewed case of tones at 0.06 and 0.11 under the
+  reset filter x^2 ran away at one phase pair of six (0.55 after 400
+  epochs), with the dither as without it.
+- The error filter takes the top's own logic from 3,271 to 3,765 um2, so
+  the top starts at 68.9% of its placeable area, against the requirements'
+  52% for the frozen outline and over the 62.4% ceiling of the final
+  database; the floorplan check now expects 69% (+-2).
+- On the RTL of release 18 the ECO stage's repair estimated setup +11.1 ps and
   hold +10.0 ps, and after its route of every data net the extracted top
   read -54.9 ps and -2.1 ps: the worst path (inside `u_ring2`) lost 66 ps
   against the estimate. The skew stage, whose capture clock buffers would
