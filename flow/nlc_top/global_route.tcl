@@ -53,11 +53,24 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
 join_region_drivers
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 global_route -end_incremental \
+  -congestion_report_file $reports/5_1_congestion_design.rpt
+
+# Setup is repaired outside the router's incremental mode and the whole
+# design routed again after it, because the incremental update during
+# repair_timing stopped the router with GRT-0229 (an edge usage of 65535, an
+# underflow of the router's count) on the first top with the error filter of
+# software-set zeros.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+join_region_drivers
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+global_route \
+  -allow_congestion \
   -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # second round
