@@ -250,7 +250,8 @@ module nlc_lms_error
   logic signed [WINDOW_BITS-1:0]            boundary;
   logic signed [UNITS-1:0][WINDOW_BITS-1:0] unit_result;
 
-  // Each section forms (a u[i] - 4 u[i-1] - 4 u[i+1]) / 16, rounded half up.
+  // Each section forms (a u[i] - 4 u[i-1] - 4 u[i+1]) / 16, rounded half up
+  // (the last rounds down and adds the dither).
   // Its gain is at most one, so the window never overflows. Positions that a
   // section leaves outside its valid span take garbage that no later
   // section reads.

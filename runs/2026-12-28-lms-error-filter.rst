@@ -106,6 +106,18 @@ interface, given nothing else, found R31 to R39 (*Boylebrook-NLC design
 review*); R31 (coverage of distant tone pairs), R32 (an unobserved term
 walks) and R33 (utilization) stay open.
 
+The tile's RTL did not change, and its whole sign-off ran again on its
+kept layout with the present locked limits (``signoff run
+signoff/nlc_tile.toml -j 3 --record``, 2026-12-28):
+
+.. code-block:: text
+
+   SIGNOFF PASS nlc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=13.543 period_ns=0.941 setup_slack_ns=0.016764 hold_slack_ns=0.005715 ...
+
+The top's power and IR drop, now judged with the ring SRAM's own power, are
+in ``runs/2026-12-28-top-ir-grid-trials.rst``.
+
 Size and timing
 ---------------
 
@@ -135,3 +147,48 @@ loads (73 copies of 12 registers). Its placement reached 77.0% and
    stages to 500.6 ps, then about 500 ps in the synthesized carry chain
 
 So the last add is now a Kogge-Stone prefix adder written out in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed utilization
+     - Setup at placement
+     - After the clock tree
+   * - 1
+     - error filter as first written
+     - 77.0%
+     - -429.0 ps
+     - not run
+   * - 2
+     - controls decoded one edge ahead
+     - 76.9%
+     - -304.5 ps
+     - global route 84.5%, -442.7 ps
+   * - 3
+     - carry-save stages, controls cloned
+     - 77.0%
+     - -209.0 ps
+     - 81.9%, -318.3 ps
+   * - 4
+     - prefix adder
+     - 77.1%
+     - -128.1 ps
+     - 82.3%, -161.9 ps
+
+In the fourth run the worst path still runs from a control register copy
+(67 ps) through the carry-save stages (to 386 ps) and an adder that ABC
+rebuilt (to 1,017 ps) into a bank register's hold multiplexer. Its first
+global route had 0 overflow at 28.3% of the resources, but the router
+stopped during the setup repair with GRT-0229 (edge usage 65535, an
+underflow of its count), so the stage now repairs setup outside the
+router's incremental mode and routes the whole design again.
+The placement picture is ``runs/nlc_top_error_filter_place.png``.
+
+The units need about 130 ps more before the layout can go on to the
+detailed route, which did not run. Ways that remain: gate the banks' clock
+instead of holding them through a multiplexer (the hold path is about
+100 ps), keep ABC from rebuilding the prefix adder, and narrow the window.
+The top's whole sign-off and ``make signoff`` from a clean checkout have not
+run on this RTL.

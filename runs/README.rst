@@ -406,6 +406,33 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 0
      - 0
      - 3,959.4, 70.9% utilization
+   * - lms-error-filter (tile)
+     - tile unchanged, its sign-off run again with the present locked limits
+     - SIGNOFF PASS, the same figures
+     - +16.8 (sign-off)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 3,492.6, 65.1% utilization
+   * - lms-error-filter (top)
+     - RTL with the error filter of software-set zeros, fourth placement and clock tree
+     - clock tree; global route's setup repair not finished in this record
+     - -161.9 (after the clock tree; -128.1 placed)
+     - 
+     - 
+     - 0 (first global route)
+     - 
+     - 4,307.9 placed (77.1%), 82.3% after the clock tree
+   * - top-ir-grid-trials
+     - release 18's top, grid trials for IR drop
+     - sign-off power and ir on sixteen grids
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 2.49% to 1.69%, VSS 2.78% to 1.79%, none under 2.0% on both
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
@@ -425,4 +452,5 @@ to 424 mV, and the VSS drop of the new grid's analysis to 40 mV, in
 (the final top of ``top-slew-stage``, and byte for byte that of
 ``top-slew-rounds``), ``nlc_tile_release16.png`` (the routed tile of
 ``release-16``), ``nlc_top_release18_trim.png`` (the top of ``release-18`` after its trim stage), ``nlc_top_release17_route.png`` (the top of ``release-17``
-after its detailed route).
+after its detailed route), ``nlc_top_error_filter_place.png`` (the fourth
+placed top of ``lms-error-filter``).

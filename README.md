@@ -31,7 +31,7 @@ interface's four cases), coverage is 99.7% of lines and 99.6% of branches,
 mutants 30 of 30 and 19 of 20 control, and the tile is signed off again
 ("SIGNOFF PASS nlc_tile: 27 passed", setup +16.8 ps, hold +5.7 ps, 13.5 mW).
 The top's synthesis gives its own logic 3,765 um2 (27,478 cells), so it starts
-at 68.9% of its placeable area. LAYOUT_STATUS The top's power passes in the
+at 68.9% of its placeable area. The top was placed four times on it (`runs/2026-12-28-lms-error-filter.rst`): the fourth placement reached 77.1% with setup at -128.1 ps and the clock tree 82.3% at -161.9 ps, every worst path in the error unit's section units; its first global route had 0 overflow, and the detailed route has not run, since setup is far from met. The top's power passes in the
 sign-off (184.98 mW on the release-18 layout), and its IR drop is over
 (VSS 2.78%, VDD 2.49%, the VDD figure since mended to 1.98% in analysis;
 `runs/2026-12-28-top-ir-grid-trials.rst`).
@@ -84,7 +84,7 @@ same on the same layout.
 The design is not signed off. On the present RTL, with the error filter of
 software-set zeros, the tile is signed off ("SIGNOFF PASS nlc_tile: 27
 passed", `runs/2026-12-28-lms-error-filter.rst`) and the top is being laid
-out again: LAYOUT_STATUS A whole sign-off of the top and `make signoff`
+out again: placement at 77.1% with setup at -128.1 ps in the error unit's section units, the clock tree at 82.3% and -161.9 ps, and a first global route with 0 overflow; the detailed route has not run. A whole sign-off of the top and `make signoff`
 from a clean checkout have not run on it.
 
 On the RTL of release 18 the tile is signed off
