@@ -184,6 +184,15 @@ global route had 0 overflow at 28.3% of the resources, but the router
 stopped during the setup repair with GRT-0229 (edge usage 65535, an
 underflow of its count), so the stage now repairs setup outside the
 router's incremental mode and routes the whole design again.
+With that change the stage's setup repair ended at -198.9 ps
+(``RSZ-0062 Unable to repair all setup violations``, worst at
+``u_lms_error/lms_error[14]``), after repair_design had taken the design
+from the clock tree's -161.9 ps to -308.2 ps on global-route parasitics.
+The whole-design global route after it completed without the error (its
+log gives no congestion table, so its overflow was not read), and the run
+was stopped in the second round's repair_design, before any database was
+written, so ``build/nlc_top/5_1_groute.odb`` is still that of the second
+run.
 The placement picture is ``runs/nlc_top_error_filter_place.png``.
 
 The units need about 130 ps more before the layout can go on to the
