@@ -433,6 +433,15 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 
      - 
      - VDD 2.49% to 1.69%, VSS 2.78% to 1.79%, none under 2.0% on both
+   * - error-unit-placement
+     - present RTL's top: error unit mapped by ABC's area script, then with fences for its units
+     - detailed placement (fifth and seventh placements); the sixth stopped in it (DPL-0036)
+     - -223.7 (fifth), -640.1 (seventh); the fourth's -128.1 stays the best
+     - -9,879.5 (fifth), -74,540.1 (seventh)
+     - +18.8
+     - 
+     - 
+     - 82.6% and 81.2% placed
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells
