@@ -580,10 +580,15 @@ the LMS sums and the error filter mapped as modules of their own for speed,
 the top's synthesized cell area went from 2,799 to 3,271 um2 (23,426 cells,
 counted with scan flip-flops), a start at 60.1% of the placeable area with
 the clones counted. The error filter with software-set zeros takes the
-error unit from 421 to 886 um2 in synthesis (7,600 cells, 441 flip-flops),
-because its eight section units each add four 24-bit terms in one cycle,
-and the top's own logic to 3,765 um2 (27,617 cells), so the top now starts
-at 68.9% (``make outline``), and the floorplan check expects 69% (+-2).
+error unit from 421 to 881 um2 in synthesis (7,274 cells), because its
+eight section units each add four 24-bit terms in one cycle. The error unit
+is synthesized on its own, where ABC may map to SLVT cells beside LVT ones
+(2,375 of its cells; its flip-flops stay LVT): with LVT only, its units
+missed the period by 128.1 ps at placement, and with SLVT as well by 6.5 ps
+(``runs/2026-12-29-error-unit-placement.rst``), well inside the 28% SLVT
+share that the requirements allow a level. The top's own logic comes to
+3,758 um2 (27,560 cells), so the top now starts at 68.8% (``make
+outline``), and the floorplan check expects 69% (+-2).
 The ceiling of the final database stays at 62.4%, 1.2 times the 52%
 of the requirements, so the top cannot meet it and its utilization is a
 listed miss. The tile lost the stage 12 and 13 basis registers and starts

@@ -8,7 +8,6 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 # read only for its ports.
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/nlc_pkg.sv $(PROJECT_ROOT)/rtl/nlc_top_pkg.sv \
                        $(filter-out %_pkg.sv, $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
-export SYNTH_BLACKBOXES = nlc_tile
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/nlc_top/synth_canonicalize.tcl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/nlc_top_func.sdc
 export SYNTH_HDL_FRONTEND = slang
@@ -28,11 +27,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# The LMS sums and the LMS error filter are mapped by ABC on their own. In
-# the flat netlist ABC left a 4-operand sum 68 ps and the error filter 52 ps
-# short of the period on gate delays alone (no wires, SS), and kept apart
-# they met it by 350 ps and 95 ps, for 50 um2 more cell area (3,271 against
-# 3,222 um2, 0.9 points of the top's starting utilization). The modules keep
-# their hierarchy in the netlist, so their instances are named u_lms/... and
-# u_lms_error/... after linking.
-export SYNTH_KEEP_MODULES = nlc_lms$$nlc_top.u_lms nlc_lms_error$$nlc_top.u_lms_error
+# The LMS sums are mapped by ABC on their own. In the flat netlist ABC left a
+# 4-operand sum 68 ps short of the period on gate delays alone (no wires, SS),
+# and kept apart it met the period by 350 ps. The module keeps its hierarchy
+# in the netlist, so its instances are named u_lms/... after linking.
+export SYNTH_KEEP_MODULES = nlc_lms$$nlc_top.u_lms
+
+# The LMS error filter is synthesized on its own (error_config.mk) and its
+# netlist is added to this one, so it is a black box here like the tile.
+export SYNTH_BLACKBOXES = nlc_tile nlc_lms_error

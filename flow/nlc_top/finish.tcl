@@ -146,6 +146,7 @@ exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt \
   --output $stream_dir/klayout.lyt \
   --lef-files $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram7_64x256.lef $tile_views/nlc_tile.lef \
   --reference-dir $stream_dir
 set tile_gds $::env(TILE_GDS)
@@ -156,7 +157,7 @@ set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz \
   -rd design_name=nlc_top \
   -rd in_def=$stream_dir/6_final.def \
-  -rd "in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds $tile_gds" \
+  -rd "in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $tile_gds" \
   -rd seal_file= \
   -rd out_file=$build/6_final.gds \
   -rd tech_file=$stream_dir/klayout.lyt \

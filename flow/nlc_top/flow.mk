@@ -39,18 +39,35 @@ $(TILE_VIEWS)/nlc_tile.lef: $(TILE_VIEW_SOURCE) $(BUILD)/stamps/tile-views.sum
 	    || { tail -20 $(TOP_LOGS)/tile_views_$$corner.log; exit 1; }; \
 	done
 
-# synthesis, with the tile and the SRAMs as black boxes
+# synthesis of the LMS error filter on its own (error_config.mk)
+ERROR_ORFS := $(abspath $(TOP_BUILD)/error_orfs)
+$(eval $(call stamp,top-error-synth,rtl/nlc_pkg.sv rtl/nlc_top_pkg.sv rtl/nlc_lms_error.sv constraints/nlc_top_func.sdc \
+  flow/nlc_top/error_config.mk flow/nlc_top/flow.mk))
+
+$(TOP_BUILD)/1_error_synth.v: $(BUILD)/stamps/top-error-synth.sum
+	rm -rf $(ERROR_ORFS)
+	mkdir -p $(TOP_LOGS)
+	$(TIME) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/nlc_top/error_config.mk WORK_HOME=$(ERROR_ORFS) \
+	  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-yosys-canonicalize do-yosys \
+	  > $(TOP_LOGS)/1_error_synth.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/1_error_synth.log; exit 1; }
+	cp $(ERROR_ORFS)/reports/asap7/nlc_lms_error/base/synth_stat.txt $(TOP_BUILD)/1_error_synth_stat.txt
+	cp $(ERROR_ORFS)/results/asap7/nlc_lms_error/base/1_2_yosys.v $@
+
+# synthesis, with the tile, the error filter and the SRAMs as black boxes;
+# the error filter's netlist is appended
 $(eval $(call stamp,top-synth,$(TOP_RTL) $(TOP_SDC) flow/nlc_top/config.mk flow/nlc_top/synth_canonicalize.tcl flow/nlc_top/flow.mk))
 
-$(TOP_BUILD)/1_synth.v: $(BUILD)/stamps/top-synth.sum
+$(TOP_BUILD)/1_synth.v: $(BUILD)/stamps/top-synth.sum $(TOP_BUILD)/1_error_synth.v
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP_LOGS)
 	$(TIME) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/nlc_top/config.mk WORK_HOME=$(TOP_ORFS) \
 	  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-yosys-canonicalize do-yosys \
 	  > $(TOP_LOGS)/1_synth.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/1_synth.log; exit 1; }
-	cp $(TOP_ORFS)/reports/asap7/nlc_top/base/synth_stat.txt $(TOP_BUILD)/1_synth_stat.txt
-	cp $(TOP_ORFS)/results/asap7/nlc_top/base/1_2_yosys.v $@
+	cat $(TOP_ORFS)/reports/asap7/nlc_top/base/synth_stat.txt $(TOP_BUILD)/1_error_synth_stat.txt \
+	  > $(TOP_BUILD)/1_synth_stat.txt
+	cat $(TOP_ORFS)/results/asap7/nlc_top/base/1_2_yosys.v $(TOP_BUILD)/1_error_synth.v > $@
 
 # outline of the die and of the tile, from both netlists
 $(eval $(call stamp,outline,flow/nlc_top/outline.tcl rtl/nlc_pkg.sv $(BUILD)/nlc_tile/1_synth.v $(TOP_BUILD)/1_synth.v))

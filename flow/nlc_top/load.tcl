@@ -6,6 +6,7 @@ set func_sdc constraints/nlc_top_func.sdc
 set_thread_count $::env(THREADS)
 
 # slow corner: kit cells, SRAMs and the tile's own view
+# SLVT cells come from the error filter's synthesis and from repair.
 source $platform/liberty_suppressions.tcl
 foreach lib {
   AO_LVT_SS_nldm_211120.lib.gz
@@ -13,6 +14,11 @@ foreach lib {
   OA_LVT_SS_nldm_211120.lib.gz
   SEQ_LVT_SS_nldm_220123.lib
   SIMPLE_LVT_SS_nldm_211120.lib.gz
+  AO_SLVT_SS_nldm_211120.lib.gz
+  INVBUF_SLVT_SS_nldm_220122.lib.gz
+  OA_SLVT_SS_nldm_211120.lib.gz
+  SEQ_SLVT_SS_nldm_220123.lib
+  SIMPLE_SLVT_SS_nldm_211120.lib.gz
 } {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
 }
@@ -24,6 +30,7 @@ proc read_kit_lefs {} {
   global platform tile_views build
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
   read_lef $platform/lef/fakeram7_64x256.lef
   read_lef $tile_views/nlc_tile.lef
@@ -273,6 +280,11 @@ proc define_scenes {} {
     OA_LVT_FF_nldm_211120.lib.gz
     SEQ_LVT_FF_nldm_220123.lib
     SIMPLE_LVT_FF_nldm_211120.lib.gz
+    AO_SLVT_FF_nldm_211120.lib.gz
+    INVBUF_SLVT_FF_nldm_220122.lib.gz
+    OA_SLVT_FF_nldm_211120.lib.gz
+    SEQ_SLVT_FF_nldm_220123.lib
+    SIMPLE_SLVT_FF_nldm_211120.lib.gz
   } {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
   }
