@@ -4,10 +4,12 @@ Error unit placement: mapping and fences
 The top's fourth placement with the error filter of software-set zeros
 (``runs/2026-12-28-lms-error-filter.rst``) ended at -128.1 ps, all in the
 error unit's section units. These runs tried to find where the units' time
-goes and to win it back before the clock tree. None of them beat the fourth
-placement, so the flow stays as it was at commit ``fde009e``. The files of
-the trials are kept in ``runs/2026-12-29-error-unit-placement/`` (see the
-end). Times are of 2026-12-28 and 2026-12-29, on 15 cores, eight threads.
+goes and to win it back before the clock tree. ABC's area script and
+placement fences for the units did worse than the fourth placement, and
+their files are kept in ``runs/2026-12-29-error-unit-placement/`` (see the
+end). SLVT cells in the error unit brought the placed top to -6.5 ps, and
+that is now the flow (commit ``1396433``). Times are of 2026-12-28 and
+2026-12-29, on 15 cores, eight threads.
 
 Gate delays alone
 -----------------
@@ -126,18 +128,46 @@ fixed cells of its own group (as its source reads), so the taps inside the
 fences were not counted and the fences' rows were fuller than the 70%
 asked; that the displacement comes from this was not checked further.
 
+Eighth placement: SLVT in the error unit
+----------------------------------------
+
+The error unit is synthesized on its own with the speed script and
+``ASAP7_USE_VT = LVT SLVT`` (LVT first, so its flip-flops stay LVT), its
+netlist is appended to the top's, and the top's stages load the SLVT views
+of both corners. The top starts at 68.8% (27,560 own cells, 3,757.9 um2).
+The clone stage's repair ended at -15.4 ps with one endpoint over, and the
+placement gave:
+
+.. code-block:: text
+
+   cells 32847, cell area 4252.3 um2, rows 5584.3 um2, utilization 76.1%
+   setup WNS -6.5 ps, TNS -6.5 ps
+   hold WNS 18.8 ps
+
+   u_lms_error/lms_error[9]$_SDFF_PP0_/D     -6.49 (VIOLATED)
+   u_lms_error/high_bank[129]$_DFFE_PP_/D    11.29 (MET)
+   u_lms_error/lms_error[10]$_SDFF_PP0_/D    11.40 (MET)
+
+``scripts/check_vt_share.tcl`` on the placed database: "nlc_top SLVT share
+6.9% (2100 SLVT, 28553 LVT, 0 RVT of 30653 standard cells), limit 28%
+PASS". A second run from synthesis, after the flow's comments were set,
+gave the same placement figures. Its clock tree:
+
+.. code-block:: text
+
+   cells 34680, cell area 4504.1 um2, utilization 80.7%
+   func  setup slow worst    -17.7 ps  tns     -37.7 ps
+   func  hold  fast worst      4.8 ps  tns       0.0 ps
+   clock pins 4759, worst slew 46.4 ps
+
 What follows
 ------------
 
-- The best placement of the present RTL is still the fourth (-128.1 ps,
-  77.1%). The flow's files are those of commit ``fde009e``.
-- The gate-only table puts SLVT for the error unit alone at +128.8 ps over
-  LVT with the same script and no more area. Its 2,375 SLVT cells are about
-  7% of the top's cells, inside the 28% a level that the requirements
-  allow. It needs the top flow's and the sign-off's library lists to carry
-  the SLVT views; that has not been tried.
+- Global and detailed routing, the ECO, skew, slew and trim stages and the
+  whole sign-off of the top on this placement.
 - Fences that count the taps and leave room for the repair, or the units
-  placed by script in bit slices, remain untried.
+  placed by script in bit slices, remain untried, and need not be tried
+  while the SLVT mapping holds.
 
 Files of the trials
 -------------------
@@ -148,4 +178,6 @@ placement) and ``flow.patch`` (the changes to ``flow/nlc_top/config.mk``,
 ``flow.mk``, ``synth_canonicalize.tcl`` and ``place.tcl``). At commit
 ``fde009e``, copy the two files to ``flow/nlc_top/``, apply the patch with
 ``git apply``, and run ``make top-place``. They are outside the build and
-CI.
+CI. The patch's changes to ``config.mk``, ``flow.mk`` and
+``synth_canonicalize.tcl`` are in the flow since commit ``1396433``, with
+the error unit's own synthesis set to the speed script and SLVT.

@@ -434,14 +434,14 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 
      - VDD 2.49% to 1.69%, VSS 2.78% to 1.79%, none under 2.0% on both
    * - error-unit-placement
-     - present RTL's top: error unit mapped by ABC's area script, then with fences for its units
-     - detailed placement (fifth and seventh placements); the sixth stopped in it (DPL-0036)
-     - -223.7 (fifth), -640.1 (seventh); the fourth's -128.1 stays the best
-     - -9,879.5 (fifth), -74,540.1 (seventh)
-     - +18.8
+     - present RTL's top: error unit mapped by ABC's area script, with fences for its units, and with SLVT cells (eighth)
+     - clock tree (eighth); detailed placement (fifth and seventh); the sixth stopped in it (DPL-0036)
+     - -6.5 placed, -17.7 after the clock tree (eighth); -223.7 (fifth), -640.1 (seventh)
+     - -6.5 placed, -37.7 after the clock tree (eighth)
+     - +18.8 placed, +4.8 at FF after the clock tree (eighth)
      - 
      - 
-     - 82.6% and 81.2% placed
+     - 76.1% placed, 80.7% after the clock tree, SLVT 6.9% (eighth); 82.6% and 81.2% (fifth, seventh)
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells

@@ -84,8 +84,14 @@ same on the same layout.
 The design is not signed off. On the present RTL, with the error filter of
 software-set zeros, the tile is signed off ("SIGNOFF PASS nlc_tile: 27
 passed", `runs/2026-12-28-lms-error-filter.rst`) and the top is being laid
-out again: placement at 77.1% with setup at -128.1 ps in the error unit's section units, the clock tree at 82.3% and -161.9 ps, and a first global route with 0 overflow; the detailed route has not run. A whole sign-off of the top and `make signoff`
-from a clean checkout have not run on it.
+out again. With LVT cells only, its placement missed setup by 128.1 ps in
+the error unit's section units. The error unit is now synthesized on its own
+with SLVT cells allowed beside LVT ones, and the top places at 76.1% with
+setup at -6.5 ps and SLVT at 6.9% of its cells
+(`runs/2026-12-29-error-unit-placement.rst`, which also records the ABC
+area script and placement fences that did worse). The top's detailed route
+has not run on the present RTL, and a whole sign-off of the top and `make
+signoff` from a clean checkout have not run on it.
 
 On the RTL of release 18 the tile is signed off
 ("SIGNOFF PASS nlc_tile: 27 passed", three times with the same figures:
