@@ -172,12 +172,15 @@ What follows
 Files of the trials
 -------------------
 
-``runs/2026-12-29-error-unit-placement/`` holds ``error_config.mk`` (the
-error unit's own synthesis), ``error_fences.tcl`` (the fences of the seventh
-placement) and ``flow.patch`` (the changes to ``flow/nlc_top/config.mk``,
-``flow.mk``, ``synth_canonicalize.tcl`` and ``place.tcl``). At commit
-``fde009e``, copy the two files to ``flow/nlc_top/``, apply the patch with
-``git apply``, and run ``make top-place``. They are outside the build and
-CI. The patch's changes to ``config.mk``, ``flow.mk`` and
-``synth_canonicalize.tcl`` are in the flow since commit ``1396433``, with
-the error unit's own synthesis set to the speed script and SLVT.
+``runs/2026-12-29-error-unit-placement/`` holds ``error_fences.tcl`` (the
+fences of the seventh placement) and ``flow.patch`` (the changes to
+``flow/nlc_top/config.mk``, ``flow.mk``, ``synth_canonicalize.tcl`` and
+``place.tcl`` for the fifth to seventh placements). Those changes but the
+one to ``place.tcl`` are in the flow since commit ``1396433``. The error
+unit's own synthesis of the fifth to seventh placements was
+``flow/nlc_top/error_config.mk`` of that commit with ``ASAP7_USE_VT = LVT``
+and ``ABC_AREA = 1``. To run the seventh placement again at commit
+``1396433``: copy ``error_fences.tcl`` to ``flow/nlc_top/``, apply the
+patch's ``place.tcl`` part (``git apply --include=flow/nlc_top/place.tcl``),
+set those two lines in ``error_config.mk``, and run ``make top-place``. The
+files are outside the build and CI.
