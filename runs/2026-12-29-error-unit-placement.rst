@@ -160,10 +160,23 @@ gave the same placement figures. Its clock tree:
    func  hold  fast worst      4.8 ps  tns       0.0 ps
    clock pins 4759, worst slew 46.4 ps
 
+Global route of the eighth placement (not finished in this record):
+
+.. code-block:: text
+
+   first global route         0 overflow, 27.15% of the resources, 679,536 um
+   before repair (GR RC)      setup -103.4 ps, hold -52.1 ps, TNS -7,331.7 ps
+   setup repair               -111.9 ps to -47.8 ps, 131 endpoints to 17
+                              (RSZ-0062), worst u_lms_error/lms_error[8]
+   hold repair                ended with RSZ-0064 (margin not met everywhere)
+
+The stage was still in its second round when this record was written, and
+no database of it had been written yet.
+
 What follows
 ------------
 
-- Global and detailed routing, the ECO, skew, slew and trim stages and the
+- The rest of the global route stage, then detailed routing, the ECO, skew, slew and trim stages and the
   whole sign-off of the top on this placement.
 - Fences that count the taps and leave room for the repair, or the units
   placed by script in bit slices, remain untried, and need not be tried

@@ -89,7 +89,9 @@ the error unit's section units. The error unit is now synthesized on its own
 with SLVT cells allowed beside LVT ones, and the top places at 76.1% with
 setup at -6.5 ps and SLVT at 6.9% of its cells
 (`runs/2026-12-29-error-unit-placement.rst`, which also records the ABC
-area script and placement fences that did worse). The top's detailed route
+area script and placement fences that did worse). Its clock tree is at
+-17.7 ps and 80.7%, and its global route had 0 overflow with setup repaired
+from -111.9 to -47.8 ps; that stage had not ended when this was written. The top's detailed route
 has not run on the present RTL, and a whole sign-off of the top and `make
 signoff` from a clean checkout have not run on it.
 
