@@ -442,6 +442,15 @@ figures here are still the flow's, and its record gives the sign-off's.
      - 
      - 
      - 76.1% placed, 80.7% after the clock tree, SLVT 6.9% (eighth); 82.6% and 81.2% (fifth, seventh)
+   * - clean-checkout-run
+     - both levels from a clean checkout of 8054618; present RTL
+     - tile: sign-off (SIGNOFF PASS); top: global route, second round's last route not ended
+     - tile +16.8; top -33.1 after setup repair at global route
+     - top -109.0 (endpoints) after setup repair
+     - tile +5.7; top +7.0 at global route (margin 12 not met)
+     - top 0 first route; 486 in a trial of the last route
+     - tile 0
+     - top 80.7% after the clock tree
 
 Layout pictures: ``nlc_top_place.png`` (the placed top of
 ``top-scan-spine``, tiles and SRAMs in grey, flip-flops red, other cells

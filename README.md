@@ -82,18 +82,22 @@ same on the same layout.
 ## Status
 
 The design is not signed off. On the present RTL, with the error filter of
-software-set zeros, the tile is signed off ("SIGNOFF PASS nlc_tile: 27
-passed", `runs/2026-12-28-lms-error-filter.rst`) and the top is being laid
-out again. With LVT cells only, its placement missed setup by 128.1 ps in
-the error unit's section units. The error unit is now synthesized on its own
-with SLVT cells allowed beside LVT ones, and the top places at 76.1% with
-setup at -6.5 ps and SLVT at 6.9% of its cells
+software-set zeros, the tile is signed off from a clean checkout ("SIGNOFF
+PASS nlc_tile: 27 passed", `runs/2026-12-29-clean-checkout-run.rst`, the
+same figures as `runs/2026-12-28-lms-error-filter.rst`) and the top is being
+laid out again. With LVT cells only, its placement missed setup by 128.1 ps
+in the error unit's section units. The error unit is now synthesized on its
+own with SLVT cells allowed beside LVT ones, and the top places at 76.1%
+with setup at -6.5 ps and SLVT at 6.9% of its cells
 (`runs/2026-12-29-error-unit-placement.rst`, which also records the ABC
-area script and placement fences that did worse). Its clock tree is at
--17.7 ps and 80.7%, and its global route had 0 overflow with setup repaired
-from -111.9 to -47.8 ps; that stage had not ended when this was written. The top's detailed route
-has not run on the present RTL, and a whole sign-off of the top and `make
-signoff` from a clean checkout have not run on it.
+area script and placement fences that did worse); a clean checkout gave the
+same placement and clock tree (-17.7 ps, 80.7%). Its global route stage does
+not end: the first route has 0 overflow and setup repair reaches -33.1 ps
+(5 endpoints), but after the second round of repair the last route runs for
+hours, and a trial of that route gave 486 overflow with 15% more wire
+(`runs/2026-12-29-clean-checkout-run.rst`). The top's detailed route has not
+run on the present RTL, and a whole sign-off of the top and `make signoff`
+to its end have not run on it.
 
 On the RTL of release 18 the tile is signed off
 ("SIGNOFF PASS nlc_tile: 27 passed", three times with the same figures:
