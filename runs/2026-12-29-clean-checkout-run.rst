@@ -69,15 +69,20 @@ four and a half hours. Two trials from copies of ``4_cts.odb`` looked at it:
 So the design after the second round no longer routes without overflow,
 and the stock incremental route goes on trying. The wire grows by about
 100,000 um between the first route and the last, with about 2,700 cells
-more and 17,754 um of legalization moves. Where the overflow sits and which
-nets grew was not read in this run.
+more and 17,754 um of legalization moves. The trial's congestion report has
+371 overflowing edges; by 20 um squares, 447 of the 486 lie in x 60 to 100
+um, y 60 to 100 um, the spine between tiles 0 and 4 and the west end of the
+spine's middle, and the nets named there are mostly ``u_lms``'s and
+``u_lms_error``'s, the ``feed_data`` buses and the ``coef_data`` load
+inverters. Which nets grew between the first route and the last was not
+read.
 
 What follows
 ------------
 
-- Read the overflow of the trial's congestion report against the moved
-  cells, and make the second round keep the routes of the first
-  (smaller legalization moves, or no region joins after it).
+- Read which cells the second round moved into that part of the spine, and
+  make the round keep the routes of the first (smaller legalization moves,
+  or no region joins after it), or give the LMS units more room there.
 - The stage's summary should give the overflow of its last route, not only
   of its first.
 - The top's detailed route, ECO, skew, slew, trim and final stages and the
